@@ -110,10 +110,12 @@ so no combinational path crosses the block.
 Reset
 -----
 
-``rst_n`` is asserted low for at least 8 cycles of a running ``clk``. It is synchronized inside the block, so its
-deassertion may be asynchronous to ``clk``. While ``rst_n`` is low, and while the block clears its memories after
-it (128 cycles), ``rx_tready`` and ``buf_tready`` are low and ``pay_tvalid``, ``desc_tvalid`` and ``cred_valid``
-are low. A transfer may be offered in the first cycle in which a ``tready`` is high.
+``rst_n`` is asserted low for at least 8 cycles of a running ``clk``. It passes through a two-flop synchronizer
+inside the block on both edges, so its assertion and deassertion may be asynchronous to ``clk``, and the block
+enters reset on the third rising edge of ``clk`` at which ``rst_n`` is low. From that edge until the block has
+cleared its memories after the reset (128 cycles), ``rx_tready`` and ``buf_tready`` are low and ``pay_tvalid``,
+``desc_tvalid`` and ``cred_valid`` are low. A transfer may still take place on each of those three edges, and is
+lost with the block's state. A transfer may be offered in the first cycle in which a ``tready`` is high.
 
 Reset returns the block to its initial state: every connection disabled, no message in progress, no posted
 buffer held, every queue empty and every register at its reset value. There is one clock domain, so there is

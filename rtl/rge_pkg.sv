@@ -102,4 +102,9 @@ package rge_pkg;
   localparam int WALKER_DEPTH = 5;
   localparam int SPLITTER_DEPTH = 5;
 
+  // every line that can still reach page opening after room falls may take two buffers: two
+  // lines a beat over reassembly and the admission slack of 3 beats, a line fifo of at most 16,
+  // the walker and the splitter; two more cover the takes while room is registered
+  localparam int POST_RESERVE = 2 * (2 * (REASSEMBLY_DEPTH + 3) + 16 + WALKER_DEPTH + SPLITTER_DEPTH) + 2;
+
 endpackage

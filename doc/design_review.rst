@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and the revised plan was reviewed again.
+Every row below is a fault that was shown with a concrete case, worked step by step through the plan. Rows R1 to
+R15 come from the first review and rows S1 to S6 from the second. Every fix is part of Specification, and where
+a later change replaced a fix, the row gives the fix as it now stands. No covering test or run has produced a
+result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 18 8
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - serious
+     - Two one-beat fragments of connection 9 on consecutive beats. The second looked up the residue cache
+       before the first had written its partial line, so the bytes of one line ended in two entries or left out
+       of order.
+     - The cache is looked up in S4 and written in S5, after the message offset is known. A fragment whose
+       connection is in S5 takes the entry being written, and a connection in S1 to S3 is never a spill victim.
+     - Bench run ``spill``, pipeline model
+     - not yet run
+   * - R2
+     - serious
+     - A WRITE of 4,112 bytes ends with 16 bytes in one line. Parking them in the residue cache waits for a
+       fragment that never comes, and emitting them gives two lines from one beat with no room for the second.
+     - The last fragment of a message always emits its tail line. A line FIFO that takes two lines a cycle
+       follows rotator A, and its fill is counted in admission.
+     - Bench runs ``chains`` (messages of 1 to 8 bytes past a line, then silence or a new message) and
+       ``workload``
+     - not yet run
+   * - R3
+     - serious
+     - A compound of three 120-byte commands puts headers in lanes 0, 24 and 16. For lanes 16 and 24
+       NextCommand lies in the connection's next line, so reading it from the header's line loads a wrong
+       distance.
+     - The walker keeps field-pending flags in its state and in the context, and takes NextCommand, the flags
+       and the identifiers from the following lines of that connection.
+     - Bench run ``chains``
+     - not yet run
+   * - R4
+     - serious
+     - A 64 KiB WRITE in back-to-back 1,364-byte fragments reads its context before the previous fragment has
+       written it back. One-beat fragments on one slot parity overflow a two-entry write buffer before the
+       ingress reacts.
+     - The live context is held in flops and forwarded by slot from the update stage and the write buffer.
+       Consecutive fragments of one connection skip the read and the write. The write buffer is protected by
+       ``walker_room``. One-beat fragments of different connections on one context macro run at one per two
+       cycles, a stated limit.
+     - Bench runs ``chains`` and ``context``, pipeline model
+     - not yet run
+   * - R5
+     - serious
+     - An ``ENABLE`` followed by a fragment on the next beat reaches S1 before the new row. A ``DISABLE`` or slot
+       reassignment in mid-message leaves the residue, the open page and the context behind.
+     - ``rx_tready`` is held while a configuration packet executes, after the pipeline has drained. ``ENABLE``
+       and ``DISABLE`` abort the message, close its page with an aborted ``PAGE`` descriptor and clear the
+       residue entry, and ``ENABLE`` also clears the context slot.
+     - Bench run ``config``, message model
+     - not yet run
+   * - R6
+     - serious
+     - A fragment with DataLength 1,000 ends after 264 bytes. The advance of 1,000 bytes is already committed,
+       the next fragment lands 736 bytes too far, and nothing marks the connection.
+     - DataOffset, RemainingDataLength and the received length are checked. A length mismatch at the last beat
+       writes the error mark in that beat's free S4 slot, the connection drops fragments until it is enabled
+       again, and the error is reported. A malformed NextCommand ends the chain.
+     - Bench run ``errors``
+     - not yet run
+   * - R7
+     - serious
+     - With 4 residue entries and a fifth connection, the spill decided in S1 stops the port one beat too late,
+       and the evicted connection's next fragment passes its own spill line.
+     - The spill is decided in S5 with one entry always free. A waiting spill line is searched like an entry, so
+       a continuation merges into it. The spill line is counted in the line FIFO's room.
+     - Bench run ``spill``, residue-size simulation at 4 and 12, pipeline model
+     - not yet run
+   * - R8
+     - serious
+     - With the 236 um by 157 um core, the south macro row (state RAMs, both context RAMs, two staging RAMs and
+       their channels) needs 233.8 um, which overflows the core if the cell area comes out only 3.5% below the
+       estimate.
+     - Context RAM 1 moves to the north row. The rows need about 189 um and 182 um, and the regions are cut at
+       the macro edges.
+     - Floorplan check, also run on a floorplan with a narrowed channel, which must fail
+     - not yet run
+   * - R9
+     - serious
+     - The context needed about 372 bits against 256, and two units wrote one state row at different pipeline
+       positions.
+     - Every memory has one owner. The state row is split into a reassembly half and a page half, and the
+       context keeps identifiers and 32 bits of walker state. The widths rest on three stated bounds: 52-bit
+       host addresses, messages of at most 1 MiB and at most 7 bytes of padding.
+     - Field budgets in Specification, bench runs ``errors`` and ``post_empty`` at each bound and past it
+     - not yet run
+   * - R10
+     - moderate
+     - The drop budget gave 4 mV to M9 and M8 and 7.8 mV to M4 to M1. At 86 mW (2.3 W/mm\ :sup:`2`) and 7
+       bumps on a rail, a mesh to M9 drops about 13 mV in the top layers alone.
+     - The budget is split as 11.8 mV on M9 and M8, 3 mV on M7 to M5 and 2 mV on M4 to M1. Each bump is fed
+       across its whole pad, and repair starts at the top layers.
+     - Early drop run on the floorplan grid, then sign-off's drop check on the power virus
+     - not yet run
+   * - R11
+     - moderate
+     - With ``pay_tready`` low for 200 cycles a page descriptor left while its data sat in staging. A FLUSH
+       after a WRITE could overtake the WRITE's last page descriptor, and an 8-byte WRITE across a page boundary
+       needs two descriptors in one cycle.
+     - Every descriptor passes one merge point in stream order, two a cycle, counted in admission. A ``PAGE``
+       descriptor leaves after its last payload beat. Two posted buffers are prefetched.
+     - Bench run ``backpressure``
+     - not yet run
+   * - R12
+     - moderate
+     - Synchronous reset behind group clock gates. The enables are 0 during reset, so the residue valid bits
+       never see a reset edge and keep power-up or scan values.
+     - Registers with a reset are never clock-gated, so they see every edge of reset. The minimum reset is 8
+       cycles of ``clk``.
+     - Reset simulation, sign-off gate simulation from random starts, bench run ``reset``
+     - not yet run
+   * - R13
+     - moderate
+     - In ``func``, ``scan_in`` and ``scan_out`` had no delay, so their endpoints were unconstrained.
+     - ``scan_in`` and ``scan_out`` get 470 ps outside against ``clk`` in ``func``, and the flow closes with
+       ``test_mode`` and ``scan_en`` free.
+     - Sign-off's early check in CI, in both modes
+     - not yet run
+   * - R14
+     - minor
+     - Leaving test mode with ``rst_n`` high runs the block from shifted flop values with no sweep.
+     - ``rst_n`` must be low across the fall of ``test_mode`` and for its minimum length after.
+     - Bench run ``reset``
+     - not yet run
+   * - R15
+     - minor
+     - Hold buffers at the SRAM inputs and on scan paths add about 10,000 cells that the 50,000 left out.
+     - The 50,000 are logic cells at synthesis, and the floorplan area allows for the buffers on top.
+     - Trial synthesis and placed cell counts in the run records
+     - not yet run
+   * - S1
+     - serious
+     - The posted buffers run out during a WRITE. Nothing behind the port can stall, so the payload is lost.
+     - Admission counts posted buffers. ``rx_tready`` is low while fewer than ``POST_RESERVE`` (86) are held.
+     - Bench run ``post_empty``
+     - not yet run
+   * - S2
+     - serious
+     - A legal SMB Direct message without payload (DataLength 0, 20 bytes) marks the connection in error.
+     - A fragment with DataLength 0 does credit accounting only.
+     - Bench run ``credits``
+     - not yet run
+   * - S3
+     - serious
+     - Nothing replenishes receive credits, so every connection stops once its first credits are used.
+     - A transferred credit return adds one credit, held in a pending counter per slot and added in S3.
+     - Bench run ``credits``
+     - not yet run
+   * - S4
+     - serious
+     - Re-enabling a connection leaves the old message's context live in the walker.
+     - Configuration waits for the walker and splitter to drain, aborts, then clears the residue, the context
+       (the RAM row and any live or buffered copy) and the page state.
+     - Bench run ``config``
+     - not yet run
+   * - S5
+     - moderate
+     - Closing a staging bank at every fragment end prevents full rate for short fragments.
+     - Staging is one circular buffer counted in lines, and a carry cache keeps each connection's unfinished
+       host line.
+     - Bench runs ``workload`` and ``power_virus``
+     - not yet run
+   * - S6
+     - moderate
+     - The residue cache spills as soon as ``RESIDUE_ENTRIES`` connections hold partial lines, one fewer than
+       stated.
+     - The cache has ``RESIDUE_ENTRIES`` + 1 physical entries.
+     - Bench run ``spill``, residue-size simulation at 4 and 12
+     - not yet run
+
+The first review also recomputed these budgets and found that they close: the macro area, the outline and the
+15 bumps, the port pins on every edge, routing across the middle band, about 715 ps of logic per stage at SS, the
+SRAM read path, the S3 update (about 540 ps), the walker loop (about 360 ps) and a rotator (about 470 ps) each in
+a stage of its own, every port budget, the reassembly bound of 6 cycles, and 16 chains of about 625 flops. It also
+worked four back-to-back fragments of one connection through the state pipeline, each taking its predecessor's
+row by forwarding.

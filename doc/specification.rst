@@ -1,0 +1,992 @@
+Specification
+=============
+
+Design
+------
+
+The rge block is the request gather engine of the SmartNIC's SMB Direct receive path. It takes SMB Direct data
+transfer messages from the RDMA receive engine, reassembles the fragments of each connection into SMB2 messages,
+walks the compound headers of every message, and writes the payload of each SMB2 WRITE into posted 4 KiB host
+page buffers with one descriptor per page. It returns one receive credit for every fragment that it accepts. The
+chip carries two instances, one for each network port. What is seen at the ports and registers is given in
+Interface. This document describes how the block produces that behaviour and how it is built.
+
+The block is one flat level, ``rge``, with the top module ``rge``. It is built in ASAP7 and timed at 943 ps
+(1.06 GHz) at SS, 0.63 V and 100 C. It holds about 50,000 logic cells and 13 SRAM macros. One 256-bit beat per
+cycle is 271.5 Gb/s, and the block accepts a beat in every cycle under the conditions of Interface, section
+Throughput. The sustained workload must reach at least 268 Gb/s, 99% of that rate.
+
+Every stage after the port register advances in every cycle, and no unit can stall the unit before it.
+Backpressure acts only at the ports. Each unit that owns a buffer drives a registered room signal that is high
+while the buffer can take everything that could still reach it, and the ingress accepts a receive beat only while
+every room signal is high, so no stall net runs through the pipeline.
+
+Data flow
+~~~~~~~~~
+
+A receive beat is captured in the port register of ``rge_ingress``. Beats of connection 255 go to ``rge_config``
+and all other beats enter the reassembly pipeline. ``rge_reassembly`` reads the connection's state row, checks
+the fragment header, writes the updated row back and hands a credit return to ``rge_credit``. Rotator A moves the
+payload so that message byte ``n`` lies in lane ``n mod 32``, and a partial line waits in the residue cache for
+the connection's next fragment. Lines leave through the line FIFO to ``rge_walker``, which follows the compound
+chain of each message, keeps the chain's identifiers in the context memory and produces the ``CMD``, ``WRITE``
+and ``ERROR`` descriptors. It passes the lanes that hold WRITE data to ``rge_splitter``. The splitter cuts that
+data at 4 KiB file page boundaries, takes a posted buffer from ``rge_postq`` for each new page, moves the data to
+its host lanes with rotator B and produces the ``PAGE`` descriptors. ``rge_outq`` stages the host lines, sends
+them on ``pay_``, and sends every descriptor on ``desc_`` in order, a ``PAGE`` descriptor only after its data.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``rge``
+     - Top level: clock mux, reset synchronizer and the units
+   * - ``rge_ingress``
+     - Port register and skid of ``rx_``, admission, steering of connection 255, memory sweep after reset
+   * - ``rge_reassembly``
+     - State read-modify-write (S1 to S5), header checks, credit accounting, rotator A, residue cache, line FIFO
+   * - ``rge_rotator``
+     - 32-lane byte rotator
+   * - ``rge_credit``
+     - Credit return queue, pending return counters per context slot, ``cred_`` output
+   * - ``rge_walker``
+     - Compound header walker, live context, context RAMs and their write buffer
+   * - ``rge_splitter``
+     - WRITE page splitter, page state, rotator B, carry cache, ``PAGE`` descriptors
+   * - ``rge_postq``
+     - ``buf_`` port, buffer address check, posted buffer FIFO, two-entry prefetch
+   * - ``rge_outq``
+     - Staging buffer, run records, descriptor queue, ``pay_`` and ``desc_`` outputs
+   * - ``rge_config``
+     - Configuration commands, registers and responses
+   * - ``rge_ram_1p``, ``rge_ram_2p``
+     - Wrappers of the single-port and two-port SRAM macros
+   * - ``rge_clock_mux``, ``rge_sync``
+     - Scan clock mux and reset synchronizer
+
+Each memory, table and queue has exactly one owning unit, so no RAM port is driven by two units.
+
+Pipeline
+--------
+
+A beat transferred on ``rx_`` in cycle 0 passes the stages below. The numbering is used throughout this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - port
+     - Beat transferred on ``rx_``
+   * - 1
+     - S1
+     - Port register output, connection 255 steered to ``rge_config``, header fields sliced, state RAM read
+       address presented
+   * - 2
+     - S2
+     - State RAM read, payload lanes of the beat, forwarding source chosen
+   * - 3
+     - S3
+     - Row forwarded, pending credits added, header checks, row update, credit return, length check at the
+       last beat
+   * - 4
+     - S4
+     - State RAM write at the end of the cycle, rotator A, residue cache lookup
+   * - 5
+     - S5
+     - Merge with the partial line, residue allocation and spill, up to two lines pushed into the line FIFO
+   * - 6
+     - line FIFO
+     - Line popped, at most one a cycle
+   * - 7
+     - walker
+     - Line at the walker input. The walk record follows at most ``WALKER_DEPTH`` (5) cycles later
+   * - 12 at most
+     - splitter
+     - Walk record at the splitter. Host lines and descriptors reach ``rge_outq`` at most ``SPLITTER_DEPTH``
+       (5) cycles later
+   * - 17 at most
+     - outq
+     - Staging write and descriptor queue, then the ``pay_`` and ``desc_`` skid registers
+
+The cycles from the walker on are for a line that finds the line FIFO empty. A line that waits in the FIFO is
+delayed by its wait, and the later stages keep their own depths.
+
+Admission
+---------
+
+The ingress registers ``rx_tready``. It is high in a cycle when, in the cycle before, every room signal was
+high, the memory sweep was over, no configuration packet was held and no configuration beat was passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Room signal
+     - Owner
+     - Buffer that it protects
+   * - ``reassembly_room``
+     - ``rge_reassembly``
+     - Line FIFO (12 lines)
+   * - ``walker_room``
+     - ``rge_walker``
+     - Context write buffer
+   * - ``splitter_room``
+     - ``rge_splitter``
+     - Descriptor queue of the splitter (8 entries)
+   * - ``outq_room``
+     - ``rge_outq``
+     - Staging buffer (256 lines), run records (96), descriptor FIFO (8) and queue (128)
+   * - ``credit_room``
+     - ``rge_credit``
+     - Credit return queue (16 entries and a two-entry skid)
+   * - ``post_room``
+     - ``rge_postq``
+     - Posted buffers, at least ``POST_RESERVE`` held
+
+A room signal is a register, and the ingress registers ``rx_tready`` from it, so ``rx_tready`` falls one cycle
+after the first cycle in which a room signal reads low. At most three beats, counting the one in the port
+register, enter S1 after that first cycle. A room signal must therefore be low whenever its buffer could overflow
+from everything between the port and the buffer plus three beats, at the largest number of entries that a beat
+can make.
+
+A beat can give at most two lines. The last fragment of a message emits its tail line and caches nothing, so its
+last beat can give a whole line and the tail, and a spill can leave beside a beat of one line. The line FIFO
+drains one line in every cycle, so only a beat that pushes two lines raises its fill. Its room is therefore high
+while the fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is at
+most 12. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
+room register first reads low, which the count of S1 to S4 made a cycle earlier does not include.
+
+Because every fragment carries its 24-byte SMB Direct header, a message never gives more lines than it has
+beats, and the line FIFO drains on header beats. Spills are the exception. Each spill line takes one pop slot
+that no beat paid for, and admission pays for it with one cycle of ``rx_tready`` low.
+
+Posted buffer reserve
+~~~~~~~~~~~~~~~~~~~~~
+
+Nothing behind the ingress can wait for a posted buffer. Admission therefore holds ``rx_tready`` low unless
+enough buffers are held for every page that the beats already accepted could open. ``POST_RESERVE`` is derived
+from the depths in ``rge_pkg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source of lines after ``post_room`` falls
+     - Lines
+   * - Beats in S1 to S5 and three late beats, two lines each, 2 x (``REASSEMBLY_DEPTH`` + 3)
+     - 16
+   * - Line FIFO, bounded by 16 (it holds 12)
+     - 16
+   * - Walker, ``WALKER_DEPTH``
+     - 5
+   * - Splitter up to page opening, ``SPLITTER_DEPTH``
+     - 5
+   * - Total
+     - 42
+
+A line holds at most 32 consecutive bytes of one WRITE's data, because the next WRITE's data starts at least
+112 bytes after its header. It can therefore cross at most one page boundary and open at most two pages. The
+reserve is two buffers for each line, plus two for the takes that happen while ``post_room`` is still registered
+high: ``POST_RESERVE`` = 2 x 42 + 2 = 86. ``rge_postq`` compares the buffers it holds before the take of the
+cycle against 86, 87 or 88, for a take of 0, 1 or 2, which keeps ``post_take`` off its critical path.
+
+Reassembly
+----------
+
+State row
+~~~~~~~~~
+
+Each connection has a 128-bit state row, split in two 64-bit halves with different owners. The reassembly half
+lies in ``u_state_ram_0`` (even connections) and ``u_state_ram_1`` (odd), at row ``conn[7:1]``, and is owned by
+S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 0
+     - ``enable``
+     - Connection enabled
+   * - 1
+     - ``error``
+     - Error mark, fragments dropped until the next ``ENABLE``
+   * - 8:2
+     - ``slot``
+     - Context slot
+   * - 16:9
+     - ``credits``
+     - Receive credits, 0 to 255
+   * - 17
+     - ``in_message``
+     - A message is in progress
+   * - 38:18
+     - ``expected``
+     - Expected RemainingDataLength of the next fragment
+   * - 59:39
+     - ``length``
+     - Length of the message in progress
+   * - 63:60
+     -
+     - Spare, written 0
+
+The message offset of the next fragment is not stored. It is ``length - expected``, since every fragment of a
+message lowers the remainder by exactly its DataLength.
+
+Read-modify-write and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S1 presents the row address to the two-port macro, the macro returns the row in S2, and the row is registered at
+the end of S2. The update in S3 depends only on the header fields and the old row, so it does not wait for the
+fragment's last beat. S4 writes the row at the end of cycle 4, so a header beat transferred in cycle 0 has its
+state written back 4 cycles later, within the bound of 6 cycles.
+
+A fragment of the same connection may follow on the next beat, so S3 cannot trust the RAM. When a record is in
+S3, the RAM has missed the rows of the three records ahead of it: the record in S4 has not written yet, the record
+in S5 wrote after the read, and the record in S6 wrote on the read edge itself, for which the macro returns the
+old contents. S3 takes the newest of those three rows whose connection matches, and the RAM copy only when none
+matches. The choice is made in S2 and registered, so that S3 sees a one-hot select.
+
+Configuration commands enter S1 as records of their own and use the same path. They are issued only while the
+pipeline is idle, so they never meet a fragment in the forwarding window.
+
+Header checks and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S3 checks a header beat in the order that Interface gives, with the forwarded row. Pending credit returns are
+added first. The unit shows the row's slot on ``pending_slot``, reads ``pending_count`` from ``rge_credit``, adds
+it to ``credits`` with saturation at 255, and pulses ``pending_take`` for every header of an enabled connection
+without an error mark, which clears that slot's counter. A fragment that passes decrements the credits and pushes
+one return (connection, slot and CreditsGranted) to the credit queue. A fragment with DataLength 0 does only the
+credit accounting and leaves the message state, the residue and the compound state as they were.
+
+``BAD_LENGTH`` is found at the fragment's last beat, which comes after the header's row write. Only header beats
+write the row, so the last beat of a multi-beat fragment has a free S4 slot, in which the error mark is written.
+The beats of the fragment already delivered stay delivered.
+
+A header or length error sets the error mark and sends an abort line with the error code into the line FIFO, in
+order with the connection's lines. The walker then ends the message, and the splitter closes the open page with
+an aborted ``PAGE`` descriptor after the ``ERROR`` descriptor. A fragment of a disabled or marked connection is
+dropped whole and pulses ``drop_event`` for the ``DROPS`` register.
+
+Credit queue
+~~~~~~~~~~~~
+
+``rge_credit`` keeps the returns in a 16-entry flop queue and sends them on ``cred_`` through a two-entry skid,
+because ``cred_ready`` is registered at the port. A transferred return increments the pending counter of its slot
+(128 counters of 5 bits, saturating at 31). The slot is handed to a new connection only by ``ENABLE``, which also
+clears the counter and marks every return of that slot still in the queue as not counted, so that a return of the
+slot's previous owner never credits the new one. A clear wins over an increment in the same cycle, and a take in
+the same cycle as an increment keeps the increment.
+
+Rotator A and the residue cache
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rotator A (``rge_rotator``, a five-level logarithmic shifter) rotates each beat by ``(message offset - DataOffset)
+mod 32`` bytes, so packet byte ``DataOffset + k`` of a fragment at message offset ``m`` lands in lane
+``(m + k) mod 32``. The lane positions of a message never move.
+
+A fragment that is not the last of its message and ends inside a line leaves that partial line in the residue
+cache. An entry holds the connection, its slot, the line number, the message length, a first-line flag, a 31-lane
+mask and 31 data bytes. Lane 31 is never held, because a line that reaches it is whole and leaves. The cache has
+``RESIDUE_ENTRIES`` + 1 physical entries in flops, so that ``RESIDUE_ENTRIES`` connections can hold partial lines
+at once without a spill.
+
+The cache is looked up in S4 and merged, allocated and written in S5, where the fragment's message offset is
+known. A fragment whose connection is in S5 in the same cycle takes the entry that S5 is writing instead of the
+table, so that back-to-back fragments of one connection merge without a gap. The last fragment of a message
+always emits its tail line and leaves nothing in the cache.
+
+Spill
+~~~~~
+
+When S5 takes the last free entry, the oldest entry whose connection is not in S1 to S3 is moved to the spill
+register, which keeps one entry free for the next cycle. Connections in S1 to S3 are passed over, because their
+next beat would find the line gone and would need a second partial line. The spill register is searched like an
+entry, so a continuation that reaches S5 before the spill line has left merges into it instead of overtaking it.
+The spill line is pushed into the line FIFO beside a beat of at most one line. It carries only the cached lanes,
+and the continuation later fills the remaining lanes of the same line number. Each spill costs one cycle at the
+port.
+
+Line FIFO
+~~~~~~~~~
+
+The line FIFO holds 12 lines in flops, takes up to two lines a cycle and gives one. It pops whenever it holds a
+line. The walker never stalls.
+
+Each line carries the connection, its slot, the line number (message byte ``n`` is in lane ``n mod 32`` of line
+``n / 32``), the message length, first and last flags, the lane mask, the data, and an abort flag with an error
+code. A message with DataLength 0 in every fragment produces no line.
+
+Walker
+------
+
+The walker follows the compound chain of each message line by line. An SMB2 header starts on an 8-byte boundary,
+so it starts in lane 0, 8, 16 or 24. The walker keeps the distance to the next header, or to the end of the
+current WRITE's data, as a down-counter, and loads it from NextCommand. NextCommand lies at header bytes 20 to 23,
+so it is in the header's own line for a header in lane 0 or 8, and in the connection's next line for a header in
+lane 16 or 24. The WRITE fields reach header byte 96, so a header's fields can lie in its own line and up to three
+following lines of the connection, with lines of other connections in between. The walker keeps a field-pending
+flag for each such field, in its live state and in the context.
+
+The next-header decision is a one-cycle loop. The captured NextCommand, added to the header position, decides
+whether the next header starts in the following line and in which lane. A compound command can be shorter than
+three lines, so the decision cannot be spread over more cycles. The four candidate lanes are computed in parallel
+and selected late.
+
+The walker issues the ``CMD``, ``WRITE`` and ``ERROR`` descriptors as Interface gives them, up to two per line,
+and marks the lanes of each line that carry WRITE data. Its record to the splitter holds the descriptors, the
+WRITE-data mask, the file offset that lane 0 of the line would have (``file_base``), the WRITE's first and last
+flags, and the abort flag.
+
+Live context and read-ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context of a slot holds the chain's identifiers and the walker's state between fragments. The context of the
+connection that the walker is working on is live in flops. When a line of a new slot leaves the line FIFO, its
+context read is issued at once, and the data is used when the line reaches the walker's update stage. The read
+result is forwarded from the update stage, from the write buffer and from any write that reached the RAM after the
+read, compared by slot. A fragment that follows its predecessor on the next line therefore never reads a stale
+context. Consecutive lines of one slot skip the read and the write-back.
+
+The context macros are single-port, so a read and a write of one macro in the same cycle collide. Reads win,
+because the walker never stalls, and write-backs wait in a write buffer with read forwarding. ``walker_room`` is
+low while the write buffer could not take a write-back for every slot change still in flight.
+
+Rate limit of the context RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot change costs a read of the new slot's macro and a write-back to the old slot's macro. Slots alternate
+between ``u_context_ram_0`` and ``u_context_ram_1`` by bit 0, so fragments whose slots alternate in bit 0 read one
+macro while the other is written, and run at one beat per cycle even when every fragment is one beat long. One-beat
+fragments of different connections whose slots share bit 0 need both accesses on one macro in the same cycle. Their
+write-backs collect in the write buffer until ``walker_room`` falls, and they run at one fragment per two cycles.
+This is the limit that Interface states. Fragments of two beats or more give the macro a free cycle and are not
+limited.
+
+Splitter
+--------
+
+The splitter receives the walker's records in stream order. For each WRITE it cuts the data at 4 KiB file page
+boundaries. A page opens when the WRITE's first data byte or a page boundary passes, and takes the next posted
+buffer from the two-entry prefetch of ``rge_postq``. A line can open two pages in one cycle (an 8-byte WRITE at
+page offset 0xFFD, for example), so ``post_take`` takes up to two buffers a cycle, and the reserve above
+guarantees that two are ready whenever a page opens.
+
+The splitter has four stages after the walker's record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - input
+     - Record registered, page row read issued unless the record before was of the same connection
+   * - rotate
+     - Rotator B, split of the line into at most two host lines
+   * - page
+     - Newest page state, page boundaries, pages opened and closed
+   * - carry
+     - Buffers taken, carry cache merge and eviction, page row write, ``PAGE`` descriptors, host lines and
+       descriptors registered for ``rge_outq``
+
+The open page of each connection is kept in the page half of its state row, in ``u_state_ram_2`` (even
+connections) and ``u_state_ram_3`` (odd) at row ``conn[7:1]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 0
+     - ``open``
+     - A page is open
+   * - 40:1
+     - ``frame``
+     - Host frame of the open page (address bits 51 to 12)
+   * - 52:41
+     - ``first``
+     - Offset in the page of the page's first byte
+   * - 63:53
+     -
+     - Spare, written 0
+
+The number of bytes in the page is not stored. The data of one WRITE in a page is contiguous, so the count
+follows from the first and the last offset when the page closes. The page stage takes the newest row from the
+carry stage, then from the two writes that the read did not see, and only then from the RAM. A record that
+follows one of its own connection skips the read and takes the row from the carry stage.
+
+Rotator B shifts each line by ``file_base mod 32``, from message lanes to host lanes. The buffers are 4 KiB
+aligned, so the host lane of a byte is its file offset mod 32. A line can fall into two host lines, and the
+splitter passes up to two host lines a cycle to ``rge_outq``.
+
+Carry cache
+~~~~~~~~~~~
+
+A WRITE fragment usually ends inside a host line. Sending the partial line at once would cost an extra payload
+beat for every fragment, which breaks full rate for short fragments. The carry cache keeps each connection's
+unfinished host line (connection, host line address, byte mask and 256 data bits) in ``RESIDUE_ENTRIES`` + 1 flop
+entries, and the connection's next data fills it. A host line leaves the carry cache when it is complete, when its
+page or its WRITE ends, on an abort, or when its entry is evicted for another connection, which takes the least
+recently written entry. The host may therefore
+see one host line written by more than one beat, with lanes that do not overlap, as Interface allows.
+
+Page descriptors
+~~~~~~~~~~~~~~~~
+
+A ``PAGE`` descriptor is made when the page's last byte passes, when the WRITE's last byte passes, or on an
+abort, and the page is closed. The walker's descriptors of a record are placed ahead of the ``PAGE`` descriptors
+that the same record causes. Every descriptor passes this one merge point in stream order. A record can carry
+four descriptors (two from the walker and two page closes) and two leave a cycle, so the rest wait in an
+8-entry queue. ``splitter_room`` is high only while at most two wait, which leaves room for six more from the
+records in flight. A compound command's descriptor therefore
+never overtakes the page descriptors of an earlier WRITE.
+
+Output queues
+-------------
+
+Staging
+~~~~~~~
+
+``rge_outq`` stages host lines in a circular buffer of 256 lines (8 KiB) in the four macros ``u_stage_ram_0`` to
+``_3``. Line ``i`` is in macro ``i mod 4`` at row ``i / 4``, so the two host lines that can arrive in one cycle
+always go to different macros. The macros are single-port, and a write has priority over a read of the same
+macro, because writes cannot wait.
+
+The buffer is counted in lines, not in pages, so short fragments of many connections share it without rounding
+up to a bank. Each run of host lines that follow each other in one page, meeting at lane 31, is described by a
+record in flops (start address, length and the first and last lanes), so every staged line knows its
+``pay_tuser`` and ``pay_tkeep``. Up to 96 closed runs wait in a FIFO. A run closes at a cycle without new lines,
+and ``pay_tlast`` is set on its last line. The newest line of a run that can still grow is not read out until
+the next cycle shows whether it ends the run. The ``pay_`` output has a skid of four spare entries, because
+everything behind the output register sees ``pay_tready`` only through its registered copy.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+Descriptors enter an 8-entry flop FIFO that takes two a cycle, and then wait in a queue of 128 entries in
+``u_desc_ram_0`` (bits 63 to 0) and ``u_desc_ram_1`` (bits 127 to 64). A ``PAGE`` descriptor is stamped on entry
+with the number of host lines staged so far, its own cycle's lines included, and waits at the head of the queue
+until ``pay_`` has taken every line up to that stamp. The host therefore never sees a descriptor ahead of its
+data. Configuration responses enter the same queue while the splitter is idle, and a discarded posted buffer adds
+an ``ERROR`` descriptor with code 8 at the next free input slot.
+
+``outq_room`` reserves room for the 42 records that can still arrive after it falls, counted as for
+``POST_RESERVE``. Each record hands over at most two host lines and two descriptors. The room is high while all
+of these hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Buffer
+     - Reserve
+     - Size
+   * - Staging lines
+     - 2 x 42 + 2 = 86 lines
+     - 256 lines
+   * - Closed runs
+     - 86 runs
+     - 96 runs
+   * - Front FIFO
+     - at most 2 held
+     - 8 entries
+   * - Front FIFO and queue together
+     - 2 x 42 + 8 + 4 + 2 = 98 descriptors
+     - 136 entries
+
+The descriptor reserve also covers the splitter's queue of 8, four configuration responses and two ``BAD_BUFFER``
+errors that can enter while the room register is still high.
+
+Posted buffers
+~~~~~~~~~~~~~~
+
+``rge_postq`` registers ``buf_``, discards a buffer whose address bits 11 to 0 or 63 to 52 are not 0, and keeps
+the frames (address bits 51 to 12) in a FIFO of 256 in ``u_post_ram``. The macro is single-port. Prefetch reads
+win, so that the prefetch refills as fast as possible, and writes take the other cycles, with up to three
+accepted buffers waiting in flops. Two frames are prefetched into flops for the splitter. ``buf_tready`` is low
+while 258 buffers would be held.
+
+Configuration
+-------------
+
+``rge_config`` captures a configuration beat and holds ``config_hold`` high, which keeps ``rx_tready`` low, until
+that beat's commands are done. It runs the commands one at a time and starts each step only after
+``rge_reassembly``, ``rge_walker`` and ``rge_splitter`` have reported idle in two consecutive cycles and a settle
+time has passed. The units therefore drain everything accepted before the packet first.
+
+``ENABLE`` sends an abort of the connection's message to the reassembly pipeline, waits for idle, then writes the
+new state row and drops the connection's residue entry, clears the context slot (the RAM row and any live or
+buffered copy), clears the connection's page row and the slot's pending credit counter, waits for idle again and
+responds. ``DISABLE`` does the same abort, writes the row as disabled, clears the page row, waits and responds.
+The abort line of a message in progress makes the splitter close its open page with an aborted ``PAGE``
+descriptor, which therefore comes ahead of the ``CONFIG`` response. ``WRITE_REG``, ``READ_REG`` and refused
+commands respond once the units are idle, without a connection step, and ``NOP`` gives no response.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 19 6 26 18 14
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+     - Instances
+     - Owner
+   * - Reassembly state
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - Row ``conn[7:1]``, macro by ``conn[0]``
+     - ``u_state_ram_0``, ``_1``
+     - ``rge_reassembly``
+   * - Page state
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - Row ``conn[7:1]``, macro by ``conn[0]``
+     - ``u_state_ram_2``, ``_3``
+     - ``rge_splitter``
+   * - Contexts, 128 x 256
+     - ``fakeram7_64x256`` (1RW)
+     - 2
+     - Row ``slot[6:1]``, macro by ``slot[0]``
+     - ``u_context_ram_0``, ``_1``
+     - ``rge_walker``
+   * - Staging, 256 lines
+     - ``fakeram7_64x256`` (1RW)
+     - 4
+     - Line ``i`` in macro ``i mod 4``, row ``i / 4``
+     - ``u_stage_ram_0`` to ``_3``
+     - ``rge_outq``
+   * - Posted buffers
+     - ``fakeram_256x64`` (1RW)
+     - 1
+     - FIFO of 256 frames in bits 39 to 0
+     - ``u_post_ram``
+     - ``rge_postq``
+   * - Descriptor queue
+     - ``fakeregfile_128x64`` (1R1W)
+     - 2
+     - Bits 63 to 0 and 127 to 64
+     - ``u_desc_ram_0``, ``_1``
+     - ``rge_outq``
+
+The macros are reached only through ``rge_ram_1p`` and ``rge_ram_2p``. A single-port macro returns read data on
+the edge after the address, and the data is registered before use, so it is usable two cycles after the address
+cycle. The two-port macro returns the old contents for a row that is written on the same edge. Every macro's read
+data is registered before any logic, because the macro models give 218 ps from clock to output. Those models have
+typical timing only (50 ps setup and hold), so sign-off derates them by 10%, and every result that rests on them
+is an estimate.
+
+The reassembly half of the state row is given above. The context row holds the SessionId, TreeId and FileId of
+the chain and 32 bits of walker state: the distance to the next header or to the end of the WRITE's data, the
+padding after that data, the field-pending flags and the chain flags. The page half holds the open page as given
+under Splitter.
+
+Field budgets
+~~~~~~~~~~~~~
+
+The widths of the stored fields rest on three bounds, each of which Interface enforces with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bound
+     - Error beyond it
+     - Fields that it sizes
+   * - Host addresses below 2\ :sup:`52`
+     - ``BAD_BUFFER``
+     - 40-bit frames in ``u_post_ram`` and the page row, 47-bit ``pay_tuser``
+   * - Messages of at most 1 MiB (the SMB Direct maximum fragmented size)
+     - ``TOO_LONG``
+     - 21-bit ``length`` and ``expected`` (``MSG_W``), 16-bit line numbers (``LINE_W``), the walker's distance
+       counter
+   * - At most 7 bytes of padding after a WRITE's data
+     - ``BAD_WRITE``
+     - 3-bit padding in the walker state
+
+With these bounds the reassembly half needs 60 of its 64 bits and the page half 53. The context needs the 224
+bits of identifiers and 32 bits of walker state, exactly its 256.
+
+Clocks, reset and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - ``func``
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns (100 MHz)
+     - ``shift``
+
+``rge_clock_mux`` selects ``scan_clk`` while ``test_mode`` is 1 and drives the single core clock tree. There is
+one functional clock domain, and every register of the block is on it. Clock uncertainty is 28 ps for setup and
+8 ps for hold in both modes, and hold also closes at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock
+     - Port delays
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+     - Port budgets as given in Integration, ``scan_in`` and ``scan_out`` at 470 ps against ``clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - 2.0 ns on every port against ``scan_clk``
+
+``test_mode`` and ``scan_en`` are static within a mode and are held by case analysis in each sign-off mode. The
+flow itself closes timing with both left free, so that the shift paths also get hold repair. The capture cycles
+of a scan test (``test_mode`` 1, ``scan_en`` 0) are not a sign-off mode. They run the functional paths on
+``scan_clk``, with more than ten times the period of ``clk``.
+
+Reset
+~~~~~
+
+``rst_n`` is asynchronous and active low. ``rge_sync`` passes it through two flops to the synchronous reset
+``rst``, on both edges, because the ASAP7 scan flops have no asynchronous reset. Reset therefore reaches the
+registers on the third rising edge of ``clk`` at which ``rst_n`` is low. The minimum assertion is 8 cycles of a
+running ``clk``, which covers the two synchronizer stages and the reset edge with five cycles of margin.
+
+Reset clears every register that holds control state: valid bits, pointers, counters, state machines, the
+residue cache and carry cache valid bits, the pending credit counters, the posted buffer count, the ``SCRATCH``,
+``ERRORS`` and ``DROPS`` registers, and the handshake outputs. Registers that hold only data have no reset. Clock
+gates are placed only on registers without reset, so every register that has a reset is clocked on every edge
+and always sees it.
+
+After reset the ingress runs a sweep of 128 cycles (``SWEEP_CYCLES``), in which every state RAM row and every
+context RAM row is written with zeros by its owner. ``rx_tready`` and ``buf_tready`` stay low until the sweep
+ends. The staging, descriptor and posted buffer RAMs are not cleared, because only entries written since reset
+are read.
+
+In test mode the synchronizer is bypassed (``rst`` follows ``rst_n`` directly), so the tester controls reset.
+When ``test_mode`` falls, the synchronizer flops hold shifted data and ``rst`` may be 0 for up to two cycles. For
+this reason ``rst_n`` must be low while ``test_mode`` falls and for at least 8 cycles of ``clk`` after, so that a
+whole reset and the sweep follow.
+
+Scan
+~~~~
+
+Every flop is a scan flop (``SDFH`` cells) in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The
+chains are stitched after placement and balanced, so that no chain is more than 5% longer than the shortest. At
+the planned 10,000 flops a chain holds about 625, which takes 6.25 us to load at 100 MHz. The SRAM macros are not
+in the chains, and their output registers are. The test enable of every clock gate is driven by ``scan_en``, so
+every gate is open during shift.
+
+Floorplan
+---------
+
+The data flows from west to east, so the outline is a 1.5:1 rectangle with its long side east to west. The
+``rx_`` pins are on the west edge and the ``pay_`` pins on the east edge, both placed along the middle band where
+the logic that registers them lies. ``buf_``, ``desc_`` and ``cred_`` are on the north edge, and the clock, reset
+and scan ports on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``rx_``
+     - 299
+   * - East
+     - ``pay_``
+     - 338
+   * - North
+     - ``buf_``, ``desc_``, ``cred_``
+     - 230
+   * - South
+     - clock, reset, test and scan
+     - 37
+
+Core size
+~~~~~~~~~
+
+The macro area follows from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 6
+     - 9,336.6
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 702.2
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 6
+     - 1,685.4
+   * - Total
+     -
+     - 13
+     - 11,724.2
+
+The planned cell area is 9,000 um\ :sup:`2`, an estimate that trial synthesis will replace. It counts the 50,000
+logic cells at synthesis and leaves room for the about 10,000 hold and scan buffers that timing repair adds,
+most of them at the SRAM inputs, whose models need 50 ps of hold at every corner. Utilization counts cells and
+macros over the core, as the placer and sign-off do. At 56% the core is (11,724 + 9,000) / 0.56 = 37,000
+um\ :sup:`2`, and at 1.5:1 it is 236 um by 157 um. The die is planned at 240 um by 160 um. The outline is fixed at
+RTL freeze.
+
+Macro rows
+~~~~~~~~~~
+
+The macros stand flush with the north and south core edges, so the datapath runs through a middle band and no
+short rows form beside a macro. The 64x256 macros are 46.8 um high, which leaves a middle band of at least 157 -
+2 x 46.8 = 63.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - North edge
+     - Middle band
+     - South edge
+   * - West
+     - Credit queue, ``u_post_ram``, ``cred_`` and ``buf_`` pins
+     - Ingress, S1 to S5
+     - ``u_state_ram_0`` to ``_3``
+   * - Middle
+     - ``u_desc_ram_0``, ``_1``, ``u_context_ram_1``, ``desc_`` pins
+     - Rotator A, residue cache, line FIFO, walker
+     - ``u_context_ram_0``
+   * - East
+     - ``u_stage_ram_0``, ``_1``
+     - Rotator B, splitter, carry cache, staging read-out
+     - ``u_stage_ram_2``, ``_3``
+
+The macro pins lie on one vertical edge, on M4, so each macro is placed as R0 or MY to face its pins toward the
+logic that uses it. The macros block M1 to M4 only, so M5 to M7 cross them. The pin wires turn along the channel
+beside the pin edge on M3 and M5, which give about 48 vertical tracks per um together. With 10% spare a channel
+takes about 43 pins per um, which gives 12 um for a 64x256 edge (521 pins), 5 um for a 128x64 edge (210 pins)
+and 3 um for the 256x64 edge (139 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macro widths (um)
+     - Channels (um)
+     - Width (um)
+   * - South
+     - 4 x 8.36 + 3 x 33.25 = 133.2
+     - 3 x 12 + 4 x 5 = 56
+     - 189
+   * - North
+     - 16.72 + 2 x 8.36 + 3 x 33.25 = 133.2
+     - 3 x 12 + 2 x 5 + 3 = 49
+     - 182
+
+Both rows fit the 236 um core with more than 45 um to spare, and the region edges are cut at the macro edges.
+The floorplan check holds every macro legal and every channel at its width.
+
+Both rotators, the residue cache and the carry cache lie in the middle band between the macro rows, where
+congestion and peak current meet. Cell density there is capped by partial placement blockages, and clock buffers
+are spread outside it.
+
+Power
+-----
+
+The grid is a mesh from the M1 rails to M9. M8 and M9 carry power only, and signals use M1 to M7. Bumps form an
+array at 50 um pitch over the block, alternating VDD and VSS in a checkerboard and landing on M9. The 240 um by
+160 um die holds 5 by 3 bumps, so one rail has 8 bumps and the other 7. Sign-off feeds each rail at the M9
+straps under its bumps.
+
+The static drop must stay within 3% per rail at 1.25 times the power virus' power. Drop scales with current, so
+the limit at the virus' own power is 2.4%, which is 16.8 mV of the nominal 0.7 V. The planned power of the virus is
+an estimate of 86 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAMs: 6 x 5 (64x256), 1 x 3 (256x64), 6 x 3 (128x64), each accessed every cycle
+     - 51
+   * - Clock
+     - 16
+   * - Other logic
+     - 19
+   * - Total
+     - 86
+
+That is 2.3 W/mm\ :sup:`2` over the core. The 7-bump rail carries 123 mA, about 18 mA per bump, and the sparse
+top layers take most of the drop. The budget is divided by layer group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Drop (mV)
+   * - M9 and M8
+     - 11.8
+   * - M7 to M5
+     - 3.0
+   * - M4 to M1
+     - 2.0
+   * - Total
+     - 16.8
+
+M8 and M9 therefore need wide, dense straps, and each bump is fed across its whole pad. Straps added in the
+crowded middle band cost routing tracks and help little, so repair of a hot spot starts at the top layers, with
+clock buffers moved out of the band only where setup allows.
+
+Size parameter
+--------------
+
+``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 8 by
+default, and values from 4 to 12 are accepted. The residue cache and the carry cache each have
+``RESIDUE_ENTRIES`` + 1 entries. The line FIFO (12 lines) and ``POST_RESERVE`` (86) do not depend on it.
+
+Verification
+------------
+
+The self-checking testbench checks every output against the reference model (``rge_model``), which is written
+from Interface. A run passes when its last line is ``BENCH PASS``. The bench has the twelve runs below, selected
+by ``+test``. No run has a recorded result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 83
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Interleaved fragments of WRITE and other messages on eight connections with every output ready. Prints
+       ``FIGURE rx_gbps``, the accepted receive rate over 8,000 cycles that start 1,500 cycles after bring-up,
+       at ``+period_ns``. It must be at least 268.
+   * - ``power_virus``
+     - One-beat fragments on eight connections whose slots alternate in bit 0, with random payload at odd page
+       offsets, so that both rotators toggle fully and every SRAM is accessed in every cycle. Its activity gives
+       the power and the static drop.
+   * - ``spill``
+     - One and two more connections than ``RESIDUE_ENTRIES`` holding partial lines, in long and in one-beat
+       fragments, then twelve one-beat fragments back to back on one connection and on two alternating
+       connections.
+   * - ``backpressure``
+     - The full 258 posted buffers with nothing used, random readiness on every output, long stalls of one
+       output at a time, a WRITE followed by a FLUSH, and an 8-byte WRITE at page offset 0xFFD with and without
+       a payload stall.
+   * - ``post_empty``
+     - WRITEs offered with no buffer posted, which must not enter, then buffers posted one at a time, and
+       buffer addresses out of range (``BAD_BUFFER``).
+   * - ``credits``
+     - Credits exhausted while returns are held back, credits spent, returned and used again, fragments with
+       DataLength 0 inside a message, and a marked connection enabled again.
+   * - ``errors``
+     - Every header and length check in the middle of a WRITE and on a first fragment, the largest message,
+       every NextCommand and WRITE fault, each followed by a good fragment of the same connection and traffic
+       on another, and marked connections enabled again.
+   * - ``config``
+     - A fragment right behind its ``ENABLE``, a ``DISABLE`` and a slot reassignment in the middle of a WRITE,
+       an ``ENABLE`` in the middle of a WRITE with a partial line pending, register accesses and refused
+       commands.
+   * - ``chains``
+     - Chains of 120-byte commands with headers in all four 8-byte lanes, a chain split after the header line
+       with another connection's beat before the NextCommand line, related operations, a 64 KiB WRITE in
+       1,364-byte fragments, fragments of connections X, Y and X on slots of both parities, and messages of 1
+       to 8 bytes past a line, whole and split, then silence or another message.
+   * - ``reset``
+     - Reset in mid-traffic, a pass through test mode that is left under reset, and the minimum reset while
+       traffic runs with the first transfer offered as ``tready`` rises.
+   * - ``random``
+     - A random mix of traffic, configuration and faults on many connections, with faults only where their
+       outcome is fixed.
+   * - ``context``
+     - One-beat fragments on one connection, then on eight connections whose slots share bit 0.
+
+The bench does not override parameters, so a separate residue-size simulation (``make residue``) builds the
+block with ``RESIDUE_ENTRIES`` of 4 and of 12 and runs the ``spill`` and ``workload`` traffic on each. It has no
+recorded result yet.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Reassembly order and credits are a main job of the block, so two Murphi models are checked with ``make model``
+(rumur, with its C compiled at ``-O2 -mcx16``), outside CI. Both check ownership, data, order and deadlock at
+the smallest size at which requests collide.
+
+The message model covers fragments, credits, credit returns and configuration packets, and treats a message that
+a state does not expect as an error. It uses two connections on two slots, with limits of two for the credit
+count, the message length and the credit queue, so that every check has a value on each side of its limit.
+Setting ``RETURN_DRAIN`` to false lets a credit return of a slot's previous owner reach the new owner after an
+``ENABLE``, the race that the not-counted flag of the credit queue closes.
+
+The pipeline model steps S1 to S5 cycle by cycle with the state RAM's read-during-write behaviour, the forwarding
+sources, the residue cache and its spill as tables, the line FIFO, and the context read-modify-write with its
+write buffer, with only the stalls and bypasses stated here. It uses three connections, lines of four lanes with
+a two-lane header, so that a one-beat fragment can complete a line and leave a tail, and two residue entries.
+Setting ``SAME_EDGE_FORWARD`` to false drops the S3 forward from the write on the read's own edge.
+
+The results of both models, what each leaves out, and each counterexample with the bench case that it became are
+recorded here once the models have been run. No result is recorded yet.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Sign-off checks the bench on the RTL and the netlists, coverage, mutants, equivalence, timing, the layout, power
+and static drop. The project's own scripts cover the rest. All are planned and none has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it holds
+   * - Scan shift simulation
+     - A pattern shifted through every chain of the final netlist at ``scan_clk`` comes out unchanged after
+       exactly the chain's length
+   * - Reset simulation
+     - A four-state Icarus run of the RTL and of the synthesized netlist, from all unknown and with ``rst_n`` low
+       for 8 cycles, leaves no control output (``rx_tready``, ``buf_tready``, ``pay_tvalid``, ``desc_tvalid``,
+       ``cred_valid``) unknown after reset
+   * - Floorplan check
+     - Utilization, keep-outs, pin sides, macro legality and orientation, channel widths, routing layers
+   * - Target check
+     - 16 chains balanced within 5%, SLVT at most 25% of cells, the 1.5:1 outline, and the reassembly write-back
+       within 6 cycles of the header beat
+
+CI runs sign-off's lock, design and bench checks on every landing, with mutants from the first landing whose
+bench passes and coverage from RTL freeze on. It also runs the residue-size simulation, the flow through global
+placement, sign-off's early constraint check on the placed database in both modes, and the floorplan check. The
+full build to GDS and the whole sign-off run outside CI.

@@ -1,0 +1,593 @@
+module rge_outq
+  import rge_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [1:0]   host_line_valid,
+  input  host_line_t   host_line_0,
+  input  host_line_t   host_line_1,
+  input  logic [1:0]   desc_valid,
+  input  logic [127:0] desc_0,
+  input  logic [127:0] desc_1,
+  input  logic         response_valid,
+  input  logic [127:0] response,
+  input  logic         bad_buffer,
+
+  output logic [255:0] pay_tdata,
+  output logic [31:0]  pay_tkeep,
+  output logic [46:0]  pay_tuser,
+  output logic         pay_tlast,
+  output logic         pay_tvalid,
+  input  logic         pay_tready,
+
+  output logic [127:0] desc_tdata,
+  output logic         desc_tvalid,
+  input  logic         desc_tready,
+
+  output logic         room,
+  output logic [1:0]   error_count
+);
+
+  localparam int STAGE_LINES = 128;
+  localparam int FRONT_DEPTH = 16;
+  localparam int FRONT_ROOM = 2;
+  localparam int QUEUE_DEPTH = 128;
+  localparam int PAY_CREDITS = 5;
+  localparam int HELD_DEPTH = 4;
+  localparam int COUNT_W = 24;
+
+  // records that can still reach the splitter after room falls: two lines a beat over reassembly
+  // and the 3 beats of admission slack, a line fifo of at most 16, the walker and the splitter.
+  localparam int RECORDS_IN_FLIGHT = 2 * (REASSEMBLY_DEPTH + 3) + 16 + WALKER_DEPTH
+                                     + SPLITTER_DEPTH;
+
+  // two host lines a record
+  localparam int LINE_RESERVE = 2 * RECORDS_IN_FLIGHT + 2;
+
+  // two descriptors a record, the splitter's queue of 8, four configuration responses and two
+  // bad buffer errors inserted while room is registered.
+  localparam int DESC_RESERVE = 2 * RECORDS_IN_FLIGHT + 8 + 4 + 2;
+
+  localparam logic [127:0] BAD_BUFFER_ERROR = {112'd0, ERR_BAD_BUFFER, CONFIG_CONN, KIND_ERROR};
+
+  // staging writes
+  // a line takes one row in a pair of macros, the data in the even macro and its address, keep
+  // and burst flag in the odd one. lines alternate between the pairs, so the two lines of a
+  // cycle never share a macro, and a reader one line behind a single writer never meets it.
+  logic [COUNT_W-1:0] write_count;
+  logic [COUNT_W-1:0] write_count_next;
+  logic [6:0]         write_index [2];
+  logic [46:0]        line_next [2];
+  logic               line_open [2];
+  logic               continues [2];
+  logic [46:0]        last_next;
+  logic               last_open;
+  logic [255:0]       line_meta [2];
+  logic [3:0]         stage_write;
+  logic [5:0]         stage_write_row [2];
+  logic [255:0]       stage_write_data [4];
+  logic [3:0]         stage_read;
+  logic [255:0]       stage_read_data [4];
+
+  logic [COUNT_W-1:0] read_count;
+  logic               read_issue;
+
+  assign write_index[0] = write_count[6:0];
+  assign write_index[1] = write_count[6:0] + 7'd1;
+  assign write_count_next = write_count + COUNT_W'(host_line_valid[0])
+                            + COUNT_W'(host_line_valid[1]);
+
+  // a cycle without lines ends the burst, so that the reader never waits long for the line that
+  // decides pay_tlast.
+  assign line_next[0] = host_line_0.address + 47'd1;
+  assign line_next[1] = host_line_1.address + 47'd1;
+  assign line_open[0] = host_line_0.keep[31] && host_line_0.address[6:0] != 7'h7f;
+  assign line_open[1] = host_line_1.keep[31] && host_line_1.address[6:0] != 7'h7f;
+  assign continues[0] = last_open && host_line_0.address == last_next && host_line_0.keep[0];
+  assign continues[1] = line_open[0] && host_line_1.address == line_next[0]
+                        && host_line_1.keep[0];
+  assign line_meta[0] = {176'd0, continues[0], host_line_0.keep, host_line_0.address};
+  assign line_meta[1] = {176'd0, continues[1], host_line_1.keep, host_line_1.address};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_open <= 1'b0;
+    end else if (host_line_valid[1]) begin
+      last_open <= line_open[1];
+    end else if (host_line_valid[0]) begin
+      last_open <= line_open[0];
+    end else begin
+      last_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_line_valid[1]) begin
+      last_next <= line_next[1];
+    end else if (host_line_valid[0]) begin
+      last_next <= line_next[0];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      stage_write[2*p] = (host_line_valid[0] && write_index[0][0] == 1'(p))
+                         || (host_line_valid[1] && write_index[1][0] == 1'(p));
+      stage_write[2*p+1] = stage_write[2*p];
+      stage_write_row[p] = write_index[0][0] == 1'(p) ? write_index[0][6:1]
+                                                      : write_index[1][6:1];
+      stage_write_data[2*p] = write_index[0][0] == 1'(p) ? host_line_0.data : host_line_1.data;
+      stage_write_data[2*p+1] = write_index[0][0] == 1'(p) ? line_meta[0] : line_meta[1];
+      stage_read[2*p] = read_issue && read_count[0] == 1'(p);
+      stage_read[2*p+1] = stage_read[2*p];
+    end
+  end
+
+  rge_ram_1p #(
+    .DEPTH(64),
+    .WIDTH(256)
+  ) u_stage_ram_0 (
+    .clk       (clk),
+    .enable    (stage_write[0] || stage_read[0]),
+    .write     (stage_write[0]),
+    .address   (stage_write[0] ? stage_write_row[0] : read_count[6:1]),
+    .write_data(stage_write_data[0]),
+    .read_data (stage_read_data[0])
+  );
+
+  rge_ram_1p #(
+    .DEPTH(64),
+    .WIDTH(256)
+  ) u_stage_ram_1 (
+    .clk       (clk),
+    .enable    (stage_write[1] || stage_read[1]),
+    .write     (stage_write[1]),
+    .address   (stage_write[1] ? stage_write_row[0] : read_count[6:1]),
+    .write_data(stage_write_data[1]),
+    .read_data (stage_read_data[1])
+  );
+
+  rge_ram_1p #(
+    .DEPTH(64),
+    .WIDTH(256)
+  ) u_stage_ram_2 (
+    .clk       (clk),
+    .enable    (stage_write[2] || stage_read[2]),
+    .write     (stage_write[2]),
+    .address   (stage_write[2] ? stage_write_row[1] : read_count[6:1]),
+    .write_data(stage_write_data[2]),
+    .read_data (stage_read_data[2])
+  );
+
+  rge_ram_1p #(
+    .DEPTH(64),
+    .WIDTH(256)
+  ) u_stage_ram_3 (
+    .clk       (clk),
+    .enable    (stage_write[3] || stage_read[3]),
+    .write     (stage_write[3]),
+    .address   (stage_write[3] ? stage_write_row[1] : read_count[6:1]),
+    .write_data(stage_write_data[3]),
+    .read_data (stage_read_data[3])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count_next;
+    end
+  end
+
+  // staging reads
+  logic [2:0] pay_queued;
+
+  assign read_issue = read_count != write_count && pay_queued < 3'(PAY_CREDITS)
+                      && !stage_write[{read_count[0], 1'b0}];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_count <= '0;
+    end else if (read_issue) begin
+      read_count <= read_count + COUNT_W'(1);
+    end
+  end
+
+  logic arrive_valid;
+  logic arrive_pair;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      arrive_pair <= read_count[0];
+    end
+  end
+
+  // pay_tlast
+  // the line read last waits here until the next line shows whether it continues the burst, or
+  // until the writer has closed the newest line.
+  logic [255:0] arrive_data;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [255:0] arrive_meta;
+  // verilator lint_on UNUSEDSIGNAL
+  logic         pending_valid;
+  logic [255:0] pending_data;
+  logic [31:0]  pending_keep;
+  logic [46:0]  pending_user;
+  logic         pending_closed;
+  logic         settle;
+  logic         settle_last;
+
+  assign arrive_data = arrive_pair ? stage_read_data[2] : stage_read_data[0];
+  assign arrive_meta = arrive_pair ? stage_read_data[3] : stage_read_data[1];
+  assign pending_closed = !arrive_valid && read_count == write_count && !last_open;
+  assign settle = pending_valid && (arrive_valid || pending_closed);
+  assign settle_last = !(arrive_valid && arrive_meta[79]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (arrive_valid) begin
+      pending_valid <= 1'b1;
+    end else if (settle) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      pending_data <= arrive_data;
+      pending_keep <= arrive_meta[78:47];
+      pending_user <= arrive_meta[46:0];
+    end
+  end
+
+  // payload skid
+  // pay_tready only enables the port register. the spare entries learn of a take one cycle
+  // later from the registered copy, and the candidate skips the entry taken.
+  logic [255:0] spare_data [PAY_CREDITS];
+  logic [31:0]  spare_keep [PAY_CREDITS];
+  logic [46:0]  spare_user [PAY_CREDITS];
+  logic         spare_last [PAY_CREDITS];
+  logic [2:0]   spare_head;
+  logic [2:0]   spare_tail;
+  logic [2:0]   spare_count;
+  logic         pay_offered;
+  logic         pay_shown;
+  logic         pay_ready;
+  logic         pay_popped;
+  logic         pay_sent;
+  logic [2:0]   spare_head_now;
+  logic [2:0]   spare_count_now;
+  logic         candidate_valid;
+  logic [255:0] candidate_data;
+  logic [31:0]  candidate_keep;
+  logic [46:0]  candidate_user;
+  logic         candidate_last;
+
+  function automatic logic [2:0] spare_step(logic [2:0] index, logic step);
+    if (!step) begin
+      return index;
+    end
+    return index == 3'(PAY_CREDITS - 1) ? '0 : index + 3'd1;
+  endfunction
+
+  assign pay_popped = pay_offered && (!pay_shown || pay_ready);
+  assign pay_sent = pay_shown && pay_ready;
+  assign spare_head_now = spare_step(spare_head, pay_popped);
+  assign spare_count_now = spare_count - 3'(pay_popped);
+  assign candidate_valid = spare_count_now != '0 || settle;
+
+  always_comb begin
+    if (spare_count_now != '0) begin
+      candidate_data = spare_data[spare_head_now];
+      candidate_keep = spare_keep[spare_head_now];
+      candidate_user = spare_user[spare_head_now];
+      candidate_last = spare_last[spare_head_now];
+    end else begin
+      candidate_data = pending_data;
+      candidate_keep = pending_keep;
+      candidate_user = pending_user;
+      candidate_last = settle_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settle) begin
+      spare_data[spare_tail] <= pending_data;
+      spare_keep[spare_tail] <= pending_keep;
+      spare_user[spare_tail] <= pending_user;
+      spare_last[spare_tail] <= settle_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_head <= '0;
+      spare_tail <= '0;
+      spare_count <= '0;
+      pay_offered <= 1'b0;
+      pay_shown <= 1'b0;
+      pay_ready <= 1'b0;
+      pay_queued <= '0;
+    end else begin
+      spare_head <= spare_head_now;
+      spare_tail <= spare_step(spare_tail, settle);
+      spare_count <= spare_count_now + 3'(settle);
+      pay_offered <= candidate_valid;
+      pay_shown <= pay_tvalid;
+      pay_ready <= pay_tready;
+      pay_queued <= pay_queued + 3'(read_issue) - 3'(pay_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pay_tvalid <= 1'b0;
+    end else if (!pay_tvalid || pay_tready) begin
+      pay_tvalid <= candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pay_tvalid || pay_tready) begin
+      pay_tdata <= candidate_data;
+      pay_tkeep <= candidate_keep;
+      pay_tuser <= candidate_user;
+      pay_tlast <= candidate_last;
+    end
+  end
+
+  // lines taken on pay_
+  logic [COUNT_W-1:0] transferred;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      transferred <= '0;
+    end else begin
+      transferred <= transferred + COUNT_W'(pay_sent);
+    end
+  end
+
+  // descriptor intake
+  // a page descriptor carries the staging write count, including the lines of its own cycle,
+  // in bits 127:104, which are zero in every page descriptor.
+  logic [7:0]   bad_pending;
+  logic         bad_take;
+  logic [1:0]   split_count;
+  logic [127:0] split_first;
+  logic [127:0] intake [2];
+  logic [1:0]   intake_count;
+  logic [127:0] stamped [2];
+
+  assign split_count = 2'(desc_valid[0]) + 2'(desc_valid[1]);
+  assign split_first = desc_valid[0] ? desc_0 : desc_1;
+  assign bad_take = bad_pending != '0 && room && split_count + 2'(response_valid) < 2'd2;
+
+  always_comb begin
+    intake[0] = split_first;
+    intake[1] = desc_1;
+    if (split_count == 2'd1) begin
+      intake[1] = response_valid ? response : BAD_BUFFER_ERROR;
+    end else if (split_count == 2'd0) begin
+      intake[0] = response_valid ? response : BAD_BUFFER_ERROR;
+      intake[1] = BAD_BUFFER_ERROR;
+    end
+    intake_count = split_count + 2'(response_valid) + 2'(bad_take);
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      stamped[k] = intake[k];
+      if (intake[k][3:0] == KIND_PAGE) begin
+        stamped[k][127:104] = write_count_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bad_pending <= '0;
+      error_count <= '0;
+    end else begin
+      if (bad_buffer && !bad_take && bad_pending != 8'hff) begin
+        bad_pending <= bad_pending + 8'd1;
+      end else if (!bad_buffer && bad_take) begin
+        bad_pending <= bad_pending - 8'd1;
+      end
+      error_count <= 2'(intake_count != '0 && intake[0][3:0] == KIND_ERROR)
+                     + 2'(intake_count == 2'd2 && intake[1][3:0] == KIND_ERROR);
+    end
+  end
+
+  // front fifo
+  // two banks by position, one write each
+  logic [127:0] front [FRONT_DEPTH];
+  logic [3:0]   front_head;
+  logic [4:0]   front_count;
+  logic [4:0]   front_count_next;
+  logic [3:0]   front_tail;
+  logic         front_pop;
+  logic [127:0] bank_in [2];
+  logic [1:0]   bank_write;
+  logic [3:0]   bank_index [2];
+  logic [7:0]   queue_fill;
+  logic [7:0]   queue_fill_next;
+  logic         desc_read;
+
+  assign front_tail = front_head + front_count[3:0];
+  assign front_pop = front_count != '0 && queue_fill != 8'(QUEUE_DEPTH);
+  assign front_count_next = front_count + 5'(intake_count) - 5'(front_pop);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_in[b] = front_tail[0] == 1'(b) ? stamped[0] : stamped[1];
+      bank_write[b] = front_tail[0] == 1'(b) ? intake_count != '0 : intake_count == 2'd2;
+      bank_index[b] = front_tail[0] == 1'(b) ? front_tail : front_tail + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FRONT_DEPTH; i++) begin
+      if (bank_write[i % 2] && bank_index[i % 2] == 4'(i)) begin
+        front[i] <= bank_in[i % 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_head <= '0;
+      front_count <= '0;
+    end else begin
+      front_head <= front_head + 4'(front_pop);
+      front_count <= front_count_next;
+    end
+  end
+
+  // descriptor queue
+  // a row becomes readable in the cycle after its write, so the fill counts only earlier writes.
+  logic [6:0]   queue_write_row;
+  logic [6:0]   queue_read_row;
+  logic [127:0] queue_read_data;
+  logic [2:0]   desc_queued;
+
+  assign desc_read = queue_fill != '0 && desc_queued < 3'(HELD_DEPTH);
+  assign queue_fill_next = queue_fill + 8'(front_pop) - 8'(desc_read);
+
+  rge_ram_2p #(
+    .DEPTH(128),
+    .WIDTH(64)
+  ) u_desc_ram_0 (
+    .clk          (clk),
+    .read         (desc_read),
+    .read_address (queue_read_row),
+    .read_data    (queue_read_data[63:0]),
+    .write        (front_pop),
+    .write_address(queue_write_row),
+    .write_data   (front[front_head][63:0])
+  );
+
+  rge_ram_2p #(
+    .DEPTH(128),
+    .WIDTH(64)
+  ) u_desc_ram_1 (
+    .clk          (clk),
+    .read         (desc_read),
+    .read_address (queue_read_row),
+    .read_data    (queue_read_data[127:64]),
+    .write        (front_pop),
+    .write_address(queue_write_row),
+    .write_data   (front[front_head][127:64])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write_row <= '0;
+      queue_read_row <= '0;
+      queue_fill <= '0;
+    end else begin
+      queue_write_row <= queue_write_row + 7'(front_pop);
+      queue_read_row <= queue_read_row + 7'(desc_read);
+      queue_fill <= queue_fill_next;
+    end
+  end
+
+  // descriptor skid
+  // a page descriptor at the head waits until pay_ has taken every line staged up to its stamp.
+  // stamps trail the count by far less than 2^23 lines, so the sign of the difference decides.
+  logic [127:0]       held [HELD_DEPTH];
+  logic [1:0]         held_head;
+  logic [1:0]         held_tail;
+  logic [2:0]         held_count;
+  logic               desc_arrive;
+  logic               desc_offered;
+  logic               desc_shown;
+  logic               desc_ready;
+  logic               desc_popped;
+  logic               desc_sent;
+  logic [1:0]         held_head_now;
+  logic [2:0]         held_count_now;
+  logic [127:0]       head_desc;
+  logic [COUNT_W-1:0] behind;
+  logic               is_page;
+  logic               desc_candidate_valid;
+  logic [127:0]       desc_candidate;
+
+  assign desc_popped = desc_offered && (!desc_shown || desc_ready);
+  assign desc_sent = desc_shown && desc_ready;
+  assign held_head_now = held_head + 2'(desc_popped);
+  assign held_count_now = held_count - 3'(desc_popped);
+  assign head_desc = held[held_head_now];
+  assign is_page = head_desc[3:0] == KIND_PAGE;
+  assign behind = transferred - head_desc[127:104];
+  assign desc_candidate_valid = held_count_now != '0 && !(is_page && behind[COUNT_W-1]);
+  assign desc_candidate = is_page ? {24'd0, head_desc[103:0]} : head_desc;
+
+  always_ff @(posedge clk) begin
+    if (desc_arrive) begin
+      held[held_tail] <= queue_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_arrive <= 1'b0;
+      held_head <= '0;
+      held_tail <= '0;
+      held_count <= '0;
+      desc_offered <= 1'b0;
+      desc_shown <= 1'b0;
+      desc_ready <= 1'b0;
+      desc_queued <= '0;
+    end else begin
+      desc_arrive <= desc_read;
+      held_head <= held_head_now;
+      held_tail <= held_tail + 2'(desc_arrive);
+      held_count <= held_count_now + 3'(desc_arrive);
+      desc_offered <= desc_candidate_valid;
+      desc_shown <= desc_tvalid;
+      desc_ready <= desc_tready;
+      desc_queued <= desc_queued + 3'(desc_read) - 3'(desc_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_tvalid <= 1'b0;
+    end else if (!desc_tvalid || desc_tready) begin
+      desc_tvalid <= desc_candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!desc_tvalid || desc_tready) begin
+      desc_tdata <= desc_candidate;
+    end
+  end
+
+  // admission
+  logic [COUNT_W-1:0] staged_next;
+
+  assign staged_next = write_count_next - (read_count + COUNT_W'(read_issue));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room <= 1'b0;
+    end else begin
+      room <= 32'(staged_next) + LINE_RESERVE <= STAGE_LINES
+              && 32'(front_count_next) <= FRONT_ROOM
+              && 32'(front_count_next) + 32'(queue_fill_next) + DESC_RESERVE
+                 <= QUEUE_DEPTH + FRONT_DEPTH;
+    end
+  end
+
+endmodule

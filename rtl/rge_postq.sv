@@ -1,0 +1,189 @@
+module rge_postq
+  import rge_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        sweep_active,
+
+  input  logic [63:0] buf_tdata,
+  input  logic        buf_tvalid,
+  output logic        buf_tready,
+
+  output logic [1:0]  post_count,
+  output logic [39:0] post_frame_0,
+  output logic [39:0] post_frame_1,
+  input  logic [1:0]  post_take,
+
+  output logic        room,
+  output logic        bad_buffer
+);
+
+  localparam int RAM_DEPTH = 256;
+  localparam int HOLD_LIMIT = RAM_DEPTH + 2;
+  localparam int WAIT_DEPTH = 3;
+
+  logic        port_offered;
+  logic        port_open;
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic        port_bad;
+  logic        accept;
+
+  logic [39:0] waiting [WAIT_DEPTH];
+  logic [1:0]  wait_count;
+  logic [1:0]  wait_next;
+
+  logic [7:0]  write_pointer;
+  logic [7:0]  read_pointer;
+  logic [8:0]  ram_count;
+  logic [8:0]  ram_next;
+  logic        ram_read;
+  logic        ram_write;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] ram_read_data;
+  // verilator lint_on UNUSEDSIGNAL
+  logic        read_pending;
+
+  logic [1:0]  take;
+  logic [1:0]  left;
+  logic [1:0]  count_next;
+
+  logic [9:0]  stock;
+  logic [9:0]  held_next;
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (buf_tready) begin
+      port_data <= buf_tdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_offered <= 1'b0;
+      port_open <= 1'b0;
+    end else begin
+      port_offered <= buf_tvalid;
+      port_open <= buf_tready;
+    end
+  end
+
+  assign port_valid = port_offered && port_open;
+
+  // address check
+  assign port_bad = port_data[11:0] != '0 || port_data[63:52] != '0;
+  assign accept = port_valid && !port_bad;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bad_buffer <= 1'b0;
+    end else begin
+      bad_buffer <= port_valid && port_bad;
+    end
+  end
+
+  // frames waiting for the ram
+  assign wait_next = wait_count + 2'(accept) - 2'(ram_write);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      if (accept && 32'(wait_count) - 32'(ram_write) == i) begin
+        waiting[i] <= port_data[51:12];
+      end else if (ram_write && i < WAIT_DEPTH - 1) begin
+        waiting[i] <= waiting[i + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_next;
+    end
+  end
+
+  // ram port
+  // prefetch reads win so that the prefetch refills as early as possible, and writes take the
+  // cycles in between
+  assign ram_read = ram_count != '0 && 32'(post_count) + 32'(read_pending) < 2;
+  assign ram_write = !ram_read && wait_count != '0 && ram_count != 9'(RAM_DEPTH);
+  assign ram_next = ram_count + 9'(ram_write) - 9'(ram_read);
+
+  rge_ram_1p #(
+    .DEPTH(RAM_DEPTH),
+    .WIDTH(64)
+  ) u_post_ram (
+    .clk       (clk),
+    .enable    (ram_read || ram_write),
+    .write     (ram_write),
+    .address   (ram_write ? write_pointer : read_pointer),
+    .write_data({24'd0, waiting[0]}),
+    .read_data (ram_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      ram_count <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      if (ram_write) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (ram_read) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      ram_count <= ram_next;
+      read_pending <= ram_read;
+    end
+  end
+
+  // prefetch
+  // a take larger than post_count is cut back so that the count cannot wrap
+  assign take = post_take > post_count ? post_count : post_take;
+  assign left = post_count - take;
+  assign count_next = left + 2'(read_pending);
+
+  always_ff @(posedge clk) begin
+    if (read_pending && left == 2'd0) begin
+      post_frame_0 <= ram_read_data[39:0];
+    end else if (take == 2'd1) begin
+      post_frame_0 <= post_frame_1;
+    end
+    if (read_pending && left == 2'd1) begin
+      post_frame_1 <= ram_read_data[39:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_count <= '0;
+    end else begin
+      post_count <= count_next;
+    end
+  end
+
+  // room and buf_tready
+  // room compares the count before the take against one threshold per take value, to keep
+  // post_take off the long path; buf_tready ignores takes and assumes a beat whenever it was high
+  assign stock = 10'(ram_next) + 10'(ram_read) + 10'(post_count) + 10'(read_pending);
+  assign held_next = 10'(wait_next) + stock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room <= 1'b0;
+      buf_tready <= 1'b0;
+    end else begin
+      case (take)
+        2'd0: room <= 32'(stock) >= POST_RESERVE;
+        2'd1: room <= 32'(stock) >= POST_RESERVE + 1;
+        default: room <= 32'(stock) >= POST_RESERVE + 2;
+      endcase
+      buf_tready <= !sweep_active && 32'(held_next) + 32'(buf_tready) < HOLD_LIMIT
+                    && 32'(wait_next) + 32'(buf_tready) < WAIT_DEPTH;
+    end
+  end
+
+endmodule
