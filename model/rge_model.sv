@@ -157,8 +157,8 @@ package rge_model;
     longint                bad_buffers_seen;
     longint                fragments;
     fragment_verdict       verdict;
-    longint                data_offset;
-    longint                data_length;
+    longint                fragment_offset;
+    longint                fragment_length;
     int                    config_done;
 
     function new();
@@ -492,8 +492,8 @@ package rge_model;
 
       granted = field(bytes, 2, 2);
       remaining = field(bytes, 8, 4);
-      data_offset = field(bytes, 12, 4);
-      data_length = field(bytes, 16, 4);
+      fragment_offset = field(bytes, 12, 4);
+      fragment_length = field(bytes, 16, 4);
       prior = state.in_message ? state.message.size() : 0;
       low = (prior / 32) * 32;
       fragments++;
@@ -512,21 +512,21 @@ package rge_model;
       if (state.credit_low < 0)
         problem($sformatf("connection %0d credit count below zero", connection));
 
-      if (data_length == 0) begin
+      if (fragment_length == 0) begin
         void'(return_credit(connection, granted, 0));
         return;
       end
-      if (data_offset % 8 != 0 || data_offset < 24 || data_offset > 248) begin
+      if (fragment_offset % 8 != 0 || fragment_offset < 24 || fragment_offset > 248) begin
         void'(return_credit(connection, granted, 1));
         mark(connection, BAD_OFFSET, low, prior);
         return;
       end
-      if (state.in_message && (data_length > state.remaining || remaining != state.remaining - data_length)) begin
+      if (state.in_message && (fragment_length > state.remaining || remaining != state.remaining - fragment_length)) begin
         void'(return_credit(connection, granted, 1));
         mark(connection, BAD_REMAINING, low, prior);
         return;
       end
-      if (!state.in_message && data_length + remaining > MESSAGE_LIMIT) begin
+      if (!state.in_message && fragment_length + remaining > MESSAGE_LIMIT) begin
         void'(return_credit(connection, granted, 1));
         mark(connection, TOO_LONG, low, prior);
         return;
@@ -535,8 +535,8 @@ package rge_model;
 
       if (!state.in_message) begin
         state.in_message = 1;
-        state.message_length = data_length + remaining;
-        state.remaining = data_length + remaining;
+        state.message_length = fragment_length + remaining;
+        state.remaining = fragment_length + remaining;
         state.message.delete();
       end
       verdict = FRAGMENT_ACCEPTED;
@@ -545,23 +545,23 @@ package rge_model;
     function void fragment_end(bit [7:0] connection, ref bytes_t bytes);
       connection_state state = connections[connection];
       longint prior = state.message.size();
-      longint present = bytes.size() - data_offset;
+      longint present = bytes.size() - fragment_offset;
 
       if (verdict != FRAGMENT_ACCEPTED)
         return;
       if (present < 0)
         present = 0;
-      if (present > data_length)
-        present = data_length;
+      if (present > fragment_length)
+        present = fragment_length;
       for (longint i = 0; i < present; i++)
-        state.message.push_back(bytes[data_offset + i]);
+        state.message.push_back(bytes[fragment_offset + i]);
 
-      if (bytes.size() != data_offset + data_length) begin
+      if (bytes.size() != fragment_offset + fragment_length) begin
         mark(connection, BAD_LENGTH, (prior / 32) * 32, prior + present);
         return;
       end
 
-      state.remaining -= data_length;
+      state.remaining -= fragment_length;
       if (state.remaining == 0) begin
         walk_result outcome = walk(connection, state.message, state.message_length, state.message_length, 0);
         foreach (outcome.normal[i])
@@ -591,14 +591,14 @@ package rge_model;
       state.enabled = 0;
     endfunction
 
-    function void enable_connection(bit [7:0] connection, int slot, int credits, longint cycle);
+    function void enable_connection(bit [7:0] connection, int slot, int count, longint cycle);
       connection_state state = connections[connection];
       disable_connection(connection);
       state.enabled = 1;
       state.marked = 0;
       state.slot = slot;
-      state.credit_low = credits;
-      state.credit_high = credits;
+      state.credit_low = count;
+      state.credit_high = count;
       for (int i = state.pending_cycle.size() - 1; i >= 0; i--) begin
         if (state.pending_cycle[i] + 8 <= cycle) begin
           state.pending_cycle.delete(i);

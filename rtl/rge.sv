@@ -1,7 +1,7 @@
 module rge
   import rge_pkg::*;
 #(
-  parameter int RESIDUE_ENTRIES = 8
+  parameter int RESIDUE_ENTRIES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -110,6 +110,7 @@ module rge
   logic              reassembly_idle;
   logic              walker_idle;
   logic              splitter_idle;
+  logic              credit_idle;
 
   logic              conn_command_valid;
   logic [1:0]        conn_command;
@@ -191,7 +192,8 @@ module rge
     .cred_data         (cred_data),
     .cred_valid        (cred_valid),
     .cred_ready        (cred_ready),
-    .room              (credit_room)
+    .room              (credit_room),
+    .idle              (credit_idle)
   );
 
   rge_walker u_walker (
@@ -209,7 +211,9 @@ module rge
     .context_clear_slot(context_clear_slot)
   );
 
-  rge_splitter u_splitter (
+  rge_splitter #(
+    .RESIDUE_ENTRIES(RESIDUE_ENTRIES)
+  ) u_splitter (
     .clk             (core_clk),
     .rst             (rst),
     .sweep_active    (sweep_active),
@@ -281,6 +285,7 @@ module rge
     .reassembly_idle     (reassembly_idle),
     .walker_idle         (walker_idle),
     .splitter_idle       (splitter_idle),
+    .credit_idle         (credit_idle),
     .conn_command_valid  (conn_command_valid),
     .conn_command        (conn_command),
     .conn_command_conn   (conn_command_conn),

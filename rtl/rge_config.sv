@@ -13,6 +13,7 @@ module rge_config
   input  logic              reassembly_idle,
   input  logic              walker_idle,
   input  logic              splitter_idle,
+  input  logic              credit_idle,
 
   output logic              conn_command_valid,
   output logic [1:0]        conn_command,
@@ -111,7 +112,7 @@ module rge_config
       idle_now <= 1'b0;
       idle_before <= 1'b0;
     end else begin
-      idle_now <= reassembly_idle && walker_idle && splitter_idle;
+      idle_now <= reassembly_idle && walker_idle && splitter_idle && credit_idle;
       idle_before <= idle_now;
     end
   end

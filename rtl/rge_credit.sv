@@ -19,7 +19,8 @@ module rge_credit
   output logic              cred_valid,
   input  logic              cred_ready,
 
-  output logic              room
+  output logic              room,
+  output logic              idle
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -149,6 +150,15 @@ module rge_credit
     end else begin
       room <= 32'(queue_count) + 32'(return_valid) + 32'(cred_valid) + 32'(spare_valid)
               < CAPACITY - RETURNS_IN_FLIGHT;
+    end
+  end
+
+  // an enable waits for this, so that no return of a slot's previous owner is still queued
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= queue_count == '0 && !return_valid && !cred_valid && !spare_valid;
     end
   end
 

@@ -37,8 +37,7 @@ module rge_reassembly
   localparam int POINTER_W = $clog2(LINE_DEPTH);
   localparam int FILL_W = $clog2(LINE_DEPTH + 1);
 
-  // room is seen low one cycle late: the S1 beat of the next cycle and up to three behind it
-  // still arrive
+  // the S1 beat of the next cycle and three more can still arrive after room falls
   localparam int LATE_BEATS = 4;
 
   localparam logic [1:0] COMMAND_ABORT = 2'd0;
@@ -58,7 +57,8 @@ module rge_reassembly
     logic              enable;
   } row_t;
 
-  // partial line of one connection; lane 31 is never held, a line that reaches it leaves
+  // partial line of one connection
+  // Lane 31 is never held, because a line that reaches it goes out.
   typedef struct packed {
     logic [7:0]        conn;
     logic [SLOT_W-1:0] slot;
@@ -102,6 +102,7 @@ module rge_reassembly
   logic [32:0] header_sum;
   logic [21:0] header_end;
   logic        header_offset_ok;
+  logic [31:0] beat_keep;
   logic [5:0]  keep_count;
 
   assign s1_record = s1_valid || command_valid;
@@ -115,10 +116,12 @@ module rge_reassembly
   assign header_offset_ok = header_offset[31:8] == '0 && header_offset[2:0] == '0
                             && header_offset[7:3] >= 5'd3;
 
+  assign beat_keep = s1_beat.keep;
+
   always_comb begin
     keep_count = '0;
     for (int i = 0; i < 32; i++) begin
-      if (s1_beat.keep[i]) begin
+      if (beat_keep[i]) begin
         keep_count = 6'(i + 1);
       end
     end
@@ -244,7 +247,7 @@ module rge_reassembly
     end
   end
 
-  // forwarding sources, decided one stage early
+  // s3 registers
   logic         s3_valid;
   logic [7:0]   s3_conn;
   logic         s5_valid;
@@ -514,7 +517,7 @@ module rge_reassembly
   // The slot comes from the base row, not from the S4 choice: only an enable changes it, and
   // that happens with the pipeline empty.
   assign pending_slot = s3_base_row.slot;
-  assign pending_take = header && !dropped;
+  assign pending_take = header_live;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -608,6 +611,14 @@ module rge_reassembly
   // entry whose line goes out in this cycle is no longer there to be found.
   logic [ENTRIES-1:0] entry_valid;
   residue_t           entry [ENTRIES];
+  residue_t           entry_view;
+  logic [7:0]         entry_conn [ENTRIES];
+  logic [SLOT_W-1:0]  entry_slot [ENTRIES];
+  logic [LINE_W-1:0]  entry_line [ENTRIES];
+  logic [MSG_W-1:0]   entry_length [ENTRIES];
+  logic               entry_first [ENTRIES];
+  logic [30:0]        entry_mask [ENTRIES];
+  logic [247:0]       entry_data [ENTRIES];
   logic [ENTRIES-1:0] entry_match;
   logic [ENTRIES-1:0] leaving;
   logic               spill_push;
@@ -615,9 +626,24 @@ module rge_reassembly
   logic               touch;
   logic [ENTRIES-1:0] write_entry;
 
+  // The table is read through plain arrays, because Icarus cannot select a member of an
+  // indexed struct.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_match[i] = entry_valid[i] && entry[i].conn == s4_conn && !(spill_push && leaving[i]);
+      entry_view = entry[i];
+      entry_conn[i] = entry_view.conn;
+      entry_slot[i] = entry_view.slot;
+      entry_line[i] = entry_view.line;
+      entry_length[i] = entry_view.msg_length;
+      entry_first[i] = entry_view.msg_first;
+      entry_mask[i] = entry_view.mask;
+      entry_data[i] = entry_view.data;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_match[i] = entry_valid[i] && entry_conn[i] == s4_conn && !(spill_push && leaving[i]);
     end
   end
 
@@ -687,8 +713,8 @@ module rge_reassembly
     held_mask = '0;
     held_data = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      held_mask = held_mask | ({31{s5_hit[i]}} & entry[i].mask);
-      held_data = held_data | ({248{s5_hit[i]}} & entry[i].data);
+      held_mask = held_mask | ({31{s5_hit[i]}} & entry_mask[i]);
+      held_data = held_data | ({248{s5_hit[i]}} & entry_data[i]);
     end
   end
 
@@ -764,14 +790,14 @@ module rge_reassembly
   // only come with the pipeline empty.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      busy_s2[i] <= s1_record && (write_entry[i] ? s5_conn == s1_conn : entry[i].conn == s1_conn);
-      busy_s3[i] <= s2_valid && (write_entry[i] ? s5_conn == s2_conn : entry[i].conn == s2_conn);
+      busy_s2[i] <= s1_record && (write_entry[i] ? s5_conn == s1_conn : entry_conn[i] == s1_conn);
+      busy_s3[i] <= s2_valid && (write_entry[i] ? s5_conn == s2_conn : entry_conn[i] == s2_conn);
     end
   end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      busy[i] = (s1_valid && entry[i].conn == s1_beat.conn) || busy_s2[i] || busy_s3[i];
+      busy[i] = (s1_valid && entry_conn[i] == s1_beat.conn) || busy_s2[i] || busy_s3[i];
       candidate[i] = entry_valid[i] && !leaving[i] && !busy[i];
     end
     for (int i = 0; i < ENTRIES; i++) begin
@@ -825,17 +851,20 @@ module rge_reassembly
   line_t    beat_line;
   line_t    tail_line;
   line_t    spill_line;
-  logic [$bits(residue_t)-1:0] leaving_bits;
   residue_t spill;
 
   always_comb begin
-    leaving_bits = '0;
+    spill = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      leaving_bits = leaving_bits | ({$bits(residue_t){leaving[i]}} & entry[i]);
+      spill.conn = spill.conn | ({8{leaving[i]}} & entry_conn[i]);
+      spill.slot = spill.slot | ({SLOT_W{leaving[i]}} & entry_slot[i]);
+      spill.line = spill.line | ({LINE_W{leaving[i]}} & entry_line[i]);
+      spill.msg_length = spill.msg_length | ({MSG_W{leaving[i]}} & entry_length[i]);
+      spill.msg_first = spill.msg_first | (leaving[i] && entry_first[i]);
+      spill.mask = spill.mask | ({31{leaving[i]}} & entry_mask[i]);
+      spill.data = spill.data | ({248{leaving[i]}} & entry_data[i]);
     end
   end
-
-  assign spill = residue_t'(leaving_bits);
 
   always_comb begin
     beat_line.conn = s5_conn;
@@ -964,8 +993,7 @@ module rge_reassembly
     end else begin
       room <= demand < (FILL_W + 2)'(LINE_DEPTH);
       idle <= !(conn_command_valid || s1_record || s2_valid || s3_valid || s4_valid
-                || leaving_next != '0 || fill_next != '0
-                || pop);
+                || leaving_next != '0 || fill_next != '0 || pop);
     end
   end
 

@@ -1,6 +1,8 @@
 module rge_splitter
   import rge_pkg::*;
-(
+#(
+  parameter int RESIDUE_ENTRIES = 4
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -30,7 +32,7 @@ module rge_splitter
   input  logic [7:0]   page_clear_conn
 );
 
-  localparam int CARRY_ENTRIES = 9;
+  localparam int CARRY_ENTRIES = RESIDUE_ENTRIES + 1;
   localparam int QUEUE_DEPTH = 8;
 
   // room stays high only while at most two descriptors wait, which leaves six entries for the

@@ -26,7 +26,8 @@ module rge_walker
 
   localparam logic [1:0] WRITE_NONE = 2'd0;
   localparam logic [1:0] WRITE_FIELDS = 2'd1;
-  localparam logic [1:0] WRITE_DATA = 2'd2;
+  localparam logic [1:0] WRITE_CHECK = 2'd2;
+  localparam logic [1:0] WRITE_DATA = 2'd3;
 
   typedef struct packed {
     logic                length_nonzero;
@@ -53,7 +54,8 @@ module rge_walker
   localparam int CAPTURE_W = $bits(capture_t);
 
   typedef struct packed {
-    logic [3:0]          reserved;
+    logic [2:0]          reserved;
+    logic                capture_fresh;
     logic [WORK_W-1:0]   work;
     logic [HEADER_W-1:0] header;
     logic [1:0]          write_state;
@@ -66,23 +68,60 @@ module rge_walker
   } context_t;
 
   typedef struct packed {
-    logic [3:0]                 not_write;
-    logic [3:0][HEADER_W-1:0]   next_part;
-    logic [3:0]                 upper_nonzero;
-    logic [3:0]                 next_large;
-    logic [3:0]                 next_bad;
-    logic [3:0][MSG_W-1:0]      extent_part;
-    logic [3:0]                 length_large;
-    logic [3:0]                 not_ones;
-    logic [3:0][7:0]            passed;
-    logic [3:1][LINE_W-1:0]     line_minus;
-    logic [POSITION_W-1:0]      part_start;
-    logic [POSITION_W-1:0]      part_end;
-    logic [HEADER_W-1:0]        next_limit;
-    logic                       short_chain;
-    logic [HEADER_W-1:0]        write_limit;
-    logic                       short_write;
+    logic [3:0]               not_write;
+    logic [3:0][HEADER_W-1:0] next_part;
+    logic [3:0]               upper_nonzero;
+    logic [3:0]               next_large;
+    logic [3:0]               next_bad;
+    logic [3:0][MSG_W-1:0]    extent_part;
+    logic [3:0]               length_large;
+    logic [3:0]               not_ones;
+    logic [3:0][7:0]          passed;
+    logic [3:1][LINE_W-1:0]   line_minus;
+    logic [POSITION_W-1:0]    part_start;
+    logic [POSITION_W-1:0]    part_end;
+    logic [HEADER_W-1:0]      next_limit;
+    logic                     short_chain;
+    logic [HEADER_W-1:0]      write_limit;
+    logic                     short_write;
   } prepared_t;
+
+  typedef struct packed {
+    logic                  short_start;
+    logic                  command_emit;
+    logic                  command_error;
+    logic [3:0]            command_code;
+    logic [7:0]            command;
+    logic                  related;
+    logic                  command_last;
+    logic                  write_event;
+    logic                  has_next;
+    logic [HEADER_W-1:0]   header;
+    logic [HEADER_W-1:0]   header_less;
+    write_t                write;
+    logic [MSG_W-1:0]      data_start;
+    logic                  data_open;
+    logic                  data_done;
+    logic [POSITION_W-1:0] part_start;
+    logic [POSITION_W-1:0] part_end;
+    logic [31:0]           tree_id;
+    logic [63:0]           session_id;
+    logic [63:0]           file_id;
+  } finish_t;
+
+  function automatic logic [BUFFER_ENTRIES-1:0] lowest(input logic [BUFFER_ENTRIES-1:0] entries);
+    lowest = entries & (~entries + 1'b1);
+  endfunction
+
+  function automatic logic [4:0] lane_of(input logic [31:0] lanes);
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] pattern;
+      for (int j = 0; j < 32; j++) begin
+        pattern[j] = j[k];
+      end
+      lane_of[k] = |(lanes & pattern);
+    end
+  endfunction
 
   function automatic logic [127:0] error_descriptor(input logic [7:0] conn, input logic [3:0] code);
     error_descriptor = '0;
@@ -126,30 +165,37 @@ module rge_walker
   line_t                       lookup_line;
   logic                        prepare_valid;
   logic                        prepare_load;
+  logic                        prepare_stashed;
+  logic                        prepare_buffered;
   line_t                       prepare_line;
   prepared_t                   prepare_fields;
+  context_t                    stash_context;
   logic                        update_valid;
-  logic                        update_load;
   line_t                       update_line;
   prepared_t                   update_fields;
   logic [3:0][HEADER_W+1:0]    update_next_bound;
-  logic [3:0][MSG_W+1:0]       update_end_bound;
-  logic                        prepare_cached;
-  context_t                    stash_context;
-  context_t                    load_context;
-  walk_t                       walk_next;
+  logic                        finish_valid;
+  line_t                       finish_line;
+  finish_t                     finish;
 
-  // live context and slot tracking
+  // live context, eviction and slot tracking
   logic                        ahead_valid;
   logic [SLOT_W-1:0]           ahead_slot;
   logic                        live_valid;
   logic [SLOT_W-1:0]           live_slot;
   context_t                    live_context;
+  logic                        evict_valid;
+  logic [SLOT_W-1:0]           evict_slot;
+  context_t                    evict_context;
 
   // write buffer
   logic [BUFFER_ENTRIES-1:0]   buffer_valid;
   logic [SLOT_W-1:0]           buffer_slot [BUFFER_ENTRIES];
   context_t                    buffer_context [BUFFER_ENTRIES];
+  logic [BUFFER_ENTRIES-1:0]   buffer_pick;
+  logic [SLOT_W-1:0]           pick_slot;
+  context_t                    pick_context;
+  logic [SLOT_W-1:0]           pick_slot_next;
 
   // context memories
   logic [1:0]                  ram_enable;
@@ -192,19 +238,21 @@ module rge_walker
     end
   end
 
+  // first and last lane of the line, as one-hot masks and then encoded
+  logic [31:0]                 mask_reversed;
+  logic [31:0]                 last_reversed;
+  logic [31:0]                 last_hot;
+
   always_comb begin
-    first_lane = '0;
-    last_lane = '0;
-    for (int j = 31; j >= 0; j--) begin
-      if (lookup_line.mask[j]) begin
-        first_lane = 5'(j);
-      end
-    end
     for (int j = 0; j < 32; j++) begin
-      if (lookup_line.mask[j]) begin
-        last_lane = 5'(j);
-      end
+      mask_reversed[j] = lookup_line.mask[31 - j];
     end
+    last_reversed = mask_reversed & (~mask_reversed + 1'b1);
+    for (int j = 0; j < 32; j++) begin
+      last_hot[j] = last_reversed[31 - j];
+    end
+    first_lane = lane_of(lookup_line.mask & (~lookup_line.mask + 1'b1));
+    last_lane = lane_of(last_hot);
   end
 
   // each line word is decoded as every header word it could be
@@ -242,43 +290,42 @@ module rge_walker
     lookup_fields.short_write = write_room[MSG_W];
   end
 
-  // prepare: context forward and bounds
-  logic                        live_hit;
-  context_t                    load_next;
+  // prepare: bounds and the context of a new slot
   logic [3:0][HEADER_W+1:0]    next_bound;
-  logic [3:0][MSG_W+1:0]       end_bound;
+  logic                        evict_hit;
+  context_t                    load_next;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       next_bound[c] = (HEADER_W + 2)'(prepare_fields.next_limit)
                       - (HEADER_W + 2)'(prepare_fields.next_part[c]);
-      end_bound[c] = (MSG_W + 2)'(prepare_line.msg_length) - (MSG_W + 2)'(prepare_fields.extent_part[c]);
     end
   end
 
-  // Slot X, then Y, then X again: the second X looks up while the first is still in the update stage,
-  // and the first X only leaves the live copy when Y is updated. The live copy therefore wins here over
-  // what the lookup stage found.
-  assign live_hit = live_valid && live_slot == prepare_line.slot;
+  // Slot X, then Y, then X again: the first X is evicted only when Y loads, one cycle after the second X
+  // looked up, so the evicted copy is checked again here and wins over the lookup.
+  assign evict_hit = evict_valid && evict_slot == prepare_line.slot;
 
   always_comb begin
-    if (live_hit) begin
-      load_next = live_context;
-    end else if (prepare_cached) begin
+    if (evict_hit) begin
+      load_next = evict_context;
+    end else if (prepare_stashed) begin
       load_next = stash_context;
+    end else if (prepare_buffered) begin
+      load_next = pick_context;
     end else begin
       load_next = ram_read_data[prepare_line.slot[0]];
     end
   end
 
-  // update: context select
+  // update: the live context always belongs to the line in this stage
   context_t                    context_in;
   capture_t                    capture_in;
   write_t                      write_in;
   logic [3:0][63:0]            update_words;
   logic [3:0][7:0]             update_present;
 
-  assign context_in = update_load ? load_context : live_context;
+  assign context_in = live_context;
   assign capture_in = capture_t'(context_in.work[CAPTURE_W-1:0]);
   assign write_in = write_t'(context_in.work);
   assign update_words = update_line.data;
@@ -297,13 +344,13 @@ module rge_walker
   assign message_end = update_line.msg_last || update_line.abort;
 
   // a message starts at the first line of a slot that is not in one, so msg_first is not needed
-  logic unused_first;
-  assign unused_first = update_line.msg_first;
+  logic [2:0] unused_flags;
+  assign unused_flags = {update_line.msg_first, finish_line.msg_first, finish_line.msg_last};
 
   // header words present in this line
   logic [HEADER_W-1:0]         header;
   logic [1:0]                  header_lane;
-  logic [2:0]                  header_match;
+  logic [3:0]                  header_match;
   logic [1:0]                  command_word;
   logic [1:0]                  flags_word;
   logic [1:0]                  session_word;
@@ -319,8 +366,9 @@ module rge_walker
   assign header = context_in.header;
   assign header_lane = header[1:0];
   assign header_match[0] = LINE_W'(header[HEADER_W-1:2]) == update_line.line;
-  assign header_match[1] = LINE_W'(header[HEADER_W-1:2]) == update_fields.line_minus[1];
-  assign header_match[2] = LINE_W'(header[HEADER_W-1:2]) == update_fields.line_minus[2];
+  for (genvar d = 1; d < 4; d++) begin : g_header_match
+    assign header_match[d] = LINE_W'(header[HEADER_W-1:2]) == update_fields.line_minus[d];
+  end
   assign command_word = header_lane + 2'd1;
   assign flags_word = header_lane + 2'd2;
   assign session_word = header_lane + 2'd1;
@@ -334,22 +382,22 @@ module rge_walker
   assign session_present = session_here ? update_present[session_word] : 8'h00;
 
   // header field capture
-  logic                        fresh;
   capture_t                    capture_base;
   capture_t                    capture_new;
   logic [HEADER_W-1:0]         next_part;
-  logic [HEADER_W+2:0]         next_bound_here;
+  logic                        placed_word;
+  logic                        placed_limit;
   logic                        placed;
 
-  assign fresh = context_in.write_state != WRITE_NONE;
   assign next_part = flags_here ? update_fields.next_part[flags_word] : '0;
-  assign next_bound_here = flags_here ? (HEADER_W + 3)'(signed'(update_next_bound[flags_word]))
-                                      : (HEADER_W + 3)'(update_fields.next_limit);
-  assign placed = $signed((HEADER_W + 3)'(capture_base.next_header)) <= $signed(next_bound_here);
+  assign placed_word = $signed((HEADER_W + 3)'(capture_base.next_header))
+                       <= $signed((HEADER_W + 3)'(signed'(update_next_bound[flags_word])));
+  assign placed_limit = capture_base.next_header <= (HEADER_W + 1)'(update_fields.next_limit);
+  assign placed = flags_here ? placed_word : placed_limit;
 
   always_comb begin
     capture_base = capture_in;
-    if (fresh) begin
+    if (context_in.capture_fresh) begin
       capture_base = '0;
       capture_base.next_header = (HEADER_W + 1)'(header);
     end
@@ -415,8 +463,9 @@ module rge_walker
   logic                        fields_active;
   write_t                      write_base;
   write_t                      write_new;
-  logic [1:0]                  write_lane;
+  logic [3:2]                  base_match;
   logic [3:2]                  write_match;
+  logic [1:0]                  write_lane;
   logic [1:0]                  offset_word;
   logic [1:0]                  persistent_word;
   logic [1:0]                  volatile_word;
@@ -427,7 +476,10 @@ module rge_walker
   logic [3:2]                  length_present;
   logic [1:0]                  offset_present;
   logic [7:0]                  volatile_present;
-  logic [MSG_W-1:0]            extent;
+  logic [MSG_W-1:0]            extent_open;
+  logic [MSG_W-1:0]            extent_held;
+  logic [MSG_W:0]              end_open;
+  logic [MSG_W:0]              end_held;
   logic [MSG_W:0]              end_sum;
   logic                        keep_middle;
   logic                        keep_new;
@@ -449,9 +501,10 @@ module rge_walker
     end
   end
 
+  assign base_match[2] = LINE_W'(write_in.base[HEADER_W-1:2]) == update_fields.line_minus[2];
+  assign base_match[3] = LINE_W'(write_in.base[HEADER_W-1:2]) == update_fields.line_minus[3];
+  assign write_match = opening ? header_match[3:2] : base_match;
   assign write_lane = write_base.base[1:0];
-  assign write_match[2] = LINE_W'(write_base.base[HEADER_W-1:2]) == update_fields.line_minus[2];
-  assign write_match[3] = LINE_W'(write_base.base[HEADER_W-1:2]) == update_fields.line_minus[3];
   assign offset_word = write_lane + 2'd1;
   assign persistent_word = write_lane + 2'd2;
   assign volatile_word = write_lane + 2'd3;
@@ -462,8 +515,13 @@ module rge_walker
   assign length_present = length_here ? update_present[write_lane][3:2] : 2'h0;
   assign offset_present = offset_here ? update_present[offset_word][1:0] : 2'h0;
   assign volatile_present = volatile_here ? update_present[volatile_word] : 8'h00;
-  assign extent = length_here ? update_fields.extent_part[write_lane] : '0;
-  assign end_sum = {1'b0, write_base.data_end} + {1'b0, extent};
+
+  // the data end of an opening write and of a held one are summed apart, and selected late
+  assign extent_open = header_match[2] ? update_fields.extent_part[header_lane] : '0;
+  assign extent_held = base_match[2] ? update_fields.extent_part[write_in.base[1:0]] : '0;
+  assign end_open = (MSG_W + 1)'({header, 3'h0}) + (MSG_W + 1)'(extent_open);
+  assign end_held = {1'b0, write_in.data_end} + {1'b0, extent_held};
+  assign end_sum = opening ? end_open : end_held;
 
   // an all-ones file id of a related write keeps the previous one, so its bytes are held back until a
   // byte that is not 0xff shows up, and the held bytes are then written as 0xff
@@ -507,70 +565,43 @@ module rge_walker
     write_new.keep_file_id = keep_new;
   end
 
-  // write end, at header byte 95
+  // write checks, from the stored fields only
   logic                        write_event;
   logic                        has_next;
-  logic [MSG_W+1:0]            end_bound_here;
-  logic                        within_message;
-  logic [MSG_W+1:0]            next_gap;
+  logic [HEADER_W-1:0]         header_less;
   logic                        padded;
   logic                        write_ok;
-  logic [MSG_W-1:0]            write_length;
-  logic                        empty_write;
+  logic                        deciding;
+  logic                        check_failed;
 
   assign write_event = fields_active && volatile_present[7];
   assign has_next = !context_in.chain_done;
-  assign end_bound_here = length_here ? update_end_bound[write_lane] : (MSG_W + 2)'(update_line.msg_length);
-  assign within_message = $signed((MSG_W + 2)'(write_base.data_end)) <= $signed(end_bound_here);
-  assign next_gap = (MSG_W + 2)'({header, 3'h0}) - (MSG_W + 2)'(write_base.data_end) - (MSG_W + 2)'(extent);
-  assign padded = next_gap < (MSG_W + 2)'(SMB2_MAX_PADDING + 1);
-  assign write_ok = !write_new.bad && write_new.data_offset >= 16'(SMB2_WRITE_MIN_DATA_OFFSET)
-                    && (has_next ? padded : within_message);
-  assign write_length = write_new.data_end - MSG_W'({write_base.base, 3'h0}) - MSG_W'(write_new.data_offset);
-  assign empty_write = write_event && write_ok && !write_new.length_nonzero;
 
-  // write data lanes
-  logic [MSG_W-1:0]            data_start;
+  // the next header must be the data end rounded up to 8 bytes, which covers both the overlap and the
+  // padding bound
+  assign header_less = header - 1'b1;
+  assign padded = write_in.data_end[2:0] == 3'h0 ? write_in.data_end[MSG_W-1:3] == (MSG_W - 3)'(header)
+                                                 : write_in.data_end[MSG_W-1:3] == (MSG_W - 3)'(header_less);
+  assign write_ok = !write_in.bad && write_in.data_offset >= 16'(SMB2_WRITE_MIN_DATA_OFFSET)
+                    && (has_next ? padded : write_in.data_end <= update_line.msg_length);
+
+  // With the header in lane 0 the length word and byte 95 share a line. The check is then made on the
+  // next line of the slot, which cannot carry write data before it.
+  assign deciding = (write_event && !length_here) || context_in.write_state == WRITE_CHECK;
+  assign check_failed = deciding && !write_ok;
+
+  // write data
   logic                        data_open;
-  logic                        data_first;
+  logic                        data_past;
   logic                        data_done;
-  logic [31:0]                 after_start;
-  logic [31:0]                 before_end;
-  logic [31:0]                 data_mask;
-  logic [11:0]                 file_base;
 
-  assign data_start = MSG_W'({write_in.base, 3'h0}) + MSG_W'(write_in.data_offset);
-  // with the header in lane 0 the length word and byte 95 share a line, and no data follows in it
-  assign data_open = context_in.write_state == WRITE_DATA
-                     || (write_event && write_ok && write_new.length_nonzero && !length_here);
-  assign data_first = data_open && POSITION_W'(data_start) >= update_fields.part_start
-                      && POSITION_W'(data_start) < update_fields.part_end;
-  assign data_done = data_open && POSITION_W'(write_in.data_end) <= update_fields.part_end;
-
-  always_comb begin
-    if (update_line.line > LINE_W'(data_start[MSG_W-1:5])) begin
-      after_start = '1;
-    end else if (update_line.line == LINE_W'(data_start[MSG_W-1:5])) begin
-      after_start = 32'hffffffff << data_start[4:0];
-    end else begin
-      after_start = '0;
-    end
-    if (update_line.line < LINE_W'(write_in.data_end[MSG_W-1:5])) begin
-      before_end = '1;
-    end else if (update_line.line == LINE_W'(write_in.data_end[MSG_W-1:5])) begin
-      before_end = ~(32'hffffffff << write_in.data_end[4:0]);
-    end else begin
-      before_end = '0;
-    end
-  end
-
-  assign data_mask = data_open ? update_line.mask & after_start & before_end : '0;
-
-  // only the page offset of the file position is carried, so file_base bits 63:12 are zero
-  assign file_base = write_in.file_offset - data_start[11:0] + {update_line.line[6:0], 5'h00};
+  assign data_open = context_in.write_state == WRITE_DATA || (deciding && write_ok && write_in.length_nonzero);
+  assign data_past = POSITION_W'(write_in.data_end) <= update_fields.part_end;
+  assign data_done = data_open && data_past;
 
   // next context
   logic [1:0]                  write_state_new;
+  logic                        keep_write;
   capture_t                    capture_out;
   context_t                    context_new;
 
@@ -580,14 +611,24 @@ module rge_walker
       WRITE_FIELDS: begin
         if (!write_event) begin
           write_state_new = WRITE_FIELDS;
-        end else if (write_ok && write_new.length_nonzero && !data_done) begin
-          write_state_new = WRITE_DATA;
+        end else if (length_here) begin
+          write_state_new = WRITE_CHECK;
         end else begin
-          write_state_new = WRITE_NONE;
+          write_state_new = data_open && !data_done ? WRITE_DATA : WRITE_NONE;
         end
       end
-      WRITE_DATA: write_state_new = data_done ? WRITE_NONE : WRITE_DATA;
-      default: write_state_new = WRITE_NONE;
+      WRITE_CHECK: write_state_new = data_open && !data_done ? WRITE_DATA : WRITE_NONE;
+      default: write_state_new = data_done ? WRITE_NONE : WRITE_DATA;
+    endcase
+  end
+
+  // the work bits hold write fields until the data ends, chosen without waiting for the write checks
+  always_comb begin
+    unique case (context_in.write_state)
+      WRITE_NONE: keep_write = command_event && is_write;
+      WRITE_FIELDS: keep_write = 1'b1;
+      WRITE_CHECK: keep_write = write_in.length_nonzero;
+      default: keep_write = !data_past;
     endcase
   end
 
@@ -606,19 +647,17 @@ module rge_walker
     context_new.file_id = file_id_new;
     context_new.active = 1'b1;
     context_new.chain_done = context_in.chain_done || short_start || (command_event && command_last)
-                             || (write_event && !write_ok);
-    context_new.have_write = context_in.have_write || (write_event && write_ok);
+                             || check_failed;
+    context_new.have_write = context_in.have_write || (deciding && write_ok);
     if (command_event) begin
       context_new.header = capture_new.next_header[HEADER_W-1:0];
     end
     context_new.write_state = write_state_new;
-    if (write_state_new != WRITE_NONE) begin
-      context_new.work = write_new;
-    end else begin
-      context_new.work = WORK_W'(capture_out);
-    end
+    context_new.capture_fresh = keep_write;
+    context_new.work = keep_write ? write_new : WORK_W'(capture_out);
     if (message_end) begin
       context_new.reserved = '0;
+      context_new.capture_fresh = 1'b0;
       context_new.work = '0;
       context_new.header = '0;
       context_new.write_state = WRITE_NONE;
@@ -628,113 +667,193 @@ module rge_walker
     end
   end
 
-  // walk record
+  // events handed to the finish stage
+  finish_t                     finish_next;
+
   always_comb begin
-    walk_next = '0;
-    walk_next.conn = update_line.conn;
-    walk_next.slot = update_line.slot;
-    walk_next.file_base = 64'(file_base);
-    walk_next.write_first = data_first || empty_write;
-    walk_next.write_last = data_done || empty_write;
-    walk_next.abort = update_line.abort;
-    walk_next.mask = data_mask;
-    walk_next.data = update_line.data;
-    if (update_line.abort) begin
-      walk_next.desc_valid[0] = update_line.error != 4'h0;
-      walk_next.desc0 = error_descriptor(update_line.conn, update_line.error);
-    end else if (short_start) begin
-      walk_next.desc_valid = 2'b01;
-      walk_next.desc0 = error_descriptor(update_line.conn, ERR_BAD_CHAIN);
-    end else if (command_event && !write_opens) begin
-      walk_next.desc_valid = {chain_bad || write_short, 1'b1};
-      walk_next.desc0 = command_descriptor(update_line.conn, capture_new.command, capture_new.related,
-                                           command_last, tree_new, session_new);
-      walk_next.desc1 = error_descriptor(update_line.conn, chain_bad ? ERR_BAD_CHAIN : ERR_BAD_WRITE);
-    end else if (write_event) begin
-      walk_next.desc_valid = 2'b11;
-      walk_next.desc0 = command_descriptor(update_line.conn, SMB2_WRITE[7:0], write_base.related,
-                                           !write_ok || !has_next, tree_new, session_new);
-      walk_next.desc1 = write_ok ? write_descriptor(update_line.conn, write_length, file_id_new)
-                                 : error_descriptor(update_line.conn, ERR_BAD_WRITE);
+    finish_next.short_start = short_start;
+    finish_next.command_emit = command_event && !write_opens && !check_failed;
+    finish_next.command_error = chain_bad || write_short;
+    finish_next.command_code = chain_bad ? ERR_BAD_CHAIN : ERR_BAD_WRITE;
+    finish_next.command = capture_new.command;
+    finish_next.related = capture_new.related;
+    finish_next.command_last = command_last;
+    finish_next.write_event = write_event;
+    finish_next.has_next = has_next;
+    finish_next.header = header;
+    finish_next.header_less = header_less;
+    finish_next.write = write_new;
+    finish_next.data_start = MSG_W'({write_new.base, 3'h0}) + MSG_W'(write_new.data_offset);
+    finish_next.data_open = data_open;
+    finish_next.data_done = data_done;
+    finish_next.part_start = update_fields.part_start;
+    finish_next.part_end = update_fields.part_end;
+    finish_next.tree_id = tree_new;
+    finish_next.session_id = session_new;
+    finish_next.file_id = file_id_new;
+  end
+
+  // finish: descriptors, lanes and file position
+  logic [MSG_W-1:0]            finish_start;
+  logic                        finish_padded;
+  logic                        finish_ok;
+  logic [MSG_W-1:0]            write_length;
+  logic                        empty_write;
+  logic                        data_first;
+  logic [31:0]                 after_start;
+  logic [31:0]                 before_end;
+  logic [11:0]                 file_base;
+  walk_t                       walk_next;
+
+  assign finish_start = finish.data_start;
+  assign finish_padded = finish.write.data_end[2:0] == 3'h0
+                         ? finish.write.data_end[MSG_W-1:3] == (MSG_W - 3)'(finish.header)
+                         : finish.write.data_end[MSG_W-1:3] == (MSG_W - 3)'(finish.header_less);
+  assign finish_ok = !finish.write.bad && finish.write.data_offset >= 16'(SMB2_WRITE_MIN_DATA_OFFSET)
+                     && (finish.has_next ? finish_padded : finish.write.data_end <= finish_line.msg_length);
+  assign write_length = finish.write.data_end - finish_start;
+  assign empty_write = finish.write_event && finish_ok && !finish.write.length_nonzero;
+  assign data_first = finish.data_open && POSITION_W'(finish_start) >= finish.part_start
+                      && POSITION_W'(finish_start) < finish.part_end;
+
+  always_comb begin
+    if (finish_line.line > LINE_W'(finish_start[MSG_W-1:5])) begin
+      after_start = '1;
+    end else if (finish_line.line == LINE_W'(finish_start[MSG_W-1:5])) begin
+      after_start = 32'hffffffff << finish_start[4:0];
+    end else begin
+      after_start = '0;
+    end
+    if (finish_line.line < LINE_W'(finish.write.data_end[MSG_W-1:5])) begin
+      before_end = '1;
+    end else if (finish_line.line == LINE_W'(finish.write.data_end[MSG_W-1:5])) begin
+      before_end = ~(32'hffffffff << finish.write.data_end[4:0]);
+    end else begin
+      before_end = '0;
     end
   end
 
-  // eviction and memory ports
-  logic                        lookup_live;
+  // only the page offset of the file position is carried, so file_base bits 63:12 are zero
+  assign file_base = finish.write.file_offset - finish_start[11:0] + {finish_line.line[6:0], 5'h00};
+
+  always_comb begin
+    walk_next = '0;
+    walk_next.conn = finish_line.conn;
+    walk_next.slot = finish_line.slot;
+    walk_next.file_base = 64'(file_base);
+    walk_next.write_first = data_first || empty_write;
+    walk_next.write_last = finish.data_done || empty_write;
+    walk_next.abort = finish_line.abort;
+    walk_next.mask = finish.data_open ? finish_line.mask & after_start & before_end : '0;
+    walk_next.data = finish_line.data;
+    if (finish_line.abort) begin
+      walk_next.desc_valid[0] = finish_line.error != 4'h0;
+      walk_next.desc0 = error_descriptor(finish_line.conn, finish_line.error);
+    end else if (finish.short_start) begin
+      walk_next.desc_valid = 2'b01;
+      walk_next.desc0 = error_descriptor(finish_line.conn, ERR_BAD_CHAIN);
+    end else if (finish.command_emit) begin
+      walk_next.desc_valid = {finish.command_error, 1'b1};
+      walk_next.desc0 = command_descriptor(finish_line.conn, finish.command, finish.related,
+                                           finish.command_last, finish.tree_id, finish.session_id);
+      walk_next.desc1 = error_descriptor(finish_line.conn, finish.command_code);
+    end else if (finish.write_event) begin
+      walk_next.desc_valid = 2'b11;
+      walk_next.desc0 = command_descriptor(finish_line.conn, SMB2_WRITE[7:0], finish.write.related,
+                                           !finish_ok || !finish.has_next, finish.tree_id, finish.session_id);
+      walk_next.desc1 = finish_ok ? write_descriptor(finish_line.conn, write_length, finish.file_id)
+                                  : error_descriptor(finish_line.conn, ERR_BAD_WRITE);
+    end
+  end
+
+  // lookup hits, eviction and memory ports
+  logic                        input_switch;
+  logic                        lookup_evicted;
   logic [BUFFER_ENTRIES-1:0]   lookup_hit;
   logic                        lookup_cached;
   logic                        reading;
   logic                        sweep_write;
-  logic                        evict;
+  logic [1:0]                  macro_read;
+  logic                        evicting;
   logic                        evict_direct;
   logic                        evict_buffer;
-  logic [1:0]                  macro_read;
   logic [BUFFER_ENTRIES-1:0]   buffer_same;
   logic [BUFFER_ENTRIES-1:0]   buffer_free;
   logic [BUFFER_ENTRIES-1:0]   buffer_insert;
   logic [BUFFER_ENTRIES-1:0]   buffer_kill;
-  logic [BUFFER_ENTRIES-1:0]   drain_candidate;
-  logic [BUFFER_ENTRIES-1:0]   drain_select;
+  logic [BUFFER_ENTRIES-1:0]   buffer_other;
+  logic [BUFFER_ENTRIES-1:0]   buffer_away;
+  logic [BUFFER_ENTRIES-1:0]   pick_next;
   logic [BUFFER_ENTRIES-1:0]   drain_done;
   logic                        drain;
-  logic [SLOT_W-1:0]           drain_slot;
-  context_t                    drain_context;
 
-  // a slot still held in the live copy or in the buffer is taken from there, without a read
-  assign lookup_live = live_valid && live_slot == lookup_line.slot;
-  assign lookup_cached = lookup_live || |lookup_hit;
+  assign input_switch = line_valid && (lookup_valid ? line.slot != lookup_line.slot
+                                                    : !ahead_valid || line.slot != ahead_slot);
+
+  // a slot still held in the evicted copy or in the buffer is taken from there, without a read
+  assign lookup_evicted = evict_valid && evict_slot == lookup_line.slot;
+  assign lookup_cached = lookup_evicted || |lookup_hit;
   assign reading = lookup_valid && lookup_load && !lookup_cached;
   assign sweep_write = sweep_active && !sweep_row[6];
   assign macro_read[0] = reading && !lookup_line.slot[0];
   assign macro_read[1] = reading && lookup_line.slot[0];
-  assign evict = update_valid && update_load && live_valid;
-  assign evict_direct = evict && !macro_read[live_slot[0]] && !sweep_write && !context_clear;
-  assign evict_buffer = evict && !evict_direct;
+  assign evicting = prepare_valid && prepare_load && live_valid;
+  assign evict_direct = evict_valid && !macro_read[evict_slot[0]] && !sweep_write && !context_clear;
+  assign evict_buffer = evict_valid && !evict_direct && !(context_clear && evict_slot == context_clear_slot);
 
   always_comb begin
     for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      buffer_same[i] = buffer_valid[i] && buffer_slot[i] == live_slot;
+      buffer_same[i] = buffer_valid[i] && buffer_slot[i] == evict_slot;
       buffer_kill[i] = (context_clear && buffer_slot[i] == context_clear_slot) || (evict_direct && buffer_same[i]);
       lookup_hit[i] = buffer_valid[i] && buffer_slot[i] == lookup_line.slot;
-      drain_candidate[i] = buffer_valid[i] && !macro_read[buffer_slot[i][0]];
     end
   end
 
   always_comb begin
-    buffer_free = '0;
-    for (int i = BUFFER_ENTRIES - 1; i >= 0; i--) begin
-      if (!buffer_valid[i]) begin
-        buffer_free = '0;
-        buffer_free[i] = 1'b1;
-      end
-    end
+    buffer_free = lowest(~buffer_valid);
     buffer_insert = '0;
     if (evict_buffer) begin
       buffer_insert = |buffer_same ? buffer_same : buffer_free;
     end
   end
 
-  // the entry found by a lookup is drained, and read into the stash, in the same cycle
+  // One entry is picked a cycle ahead, so that the drain and the forward to the prepare stage both come
+  // from a registered select. An entry found by a lookup is picked for the next cycle. Otherwise another
+  // entry is picked, one whose macro the next line will not read first, and the current pick is kept
+  // only when nothing else is waiting.
   always_comb begin
-    drain_select = '0;
-    for (int i = BUFFER_ENTRIES - 1; i >= 0; i--) begin
-      if (drain_candidate[i]) begin
-        drain_select = '0;
-        drain_select[i] = 1'b1;
+    for (int b = 0; b < 256; b++) begin
+      logic [BUFFER_ENTRIES-1:0] column;
+      for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+        column[i] = buffer_pick[i] && buffer_context[i][b];
       end
+      pick_context[b] = |column;
     end
-    if (lookup_valid && lookup_load && !lookup_live && |lookup_hit) begin
-      drain_select = lookup_hit;
-    end
-    drain = |drain_select && !evict_direct && !sweep_write && !context_clear;
-    drain_done = drain ? drain_select : '0;
-    drain_slot = '0;
-    drain_context = '0;
+  end
+
+  always_comb begin
+    drain = |(buffer_pick & buffer_valid) && !macro_read[pick_slot[0]] && !evict_direct && !sweep_write
+            && !context_clear;
+    drain_done = drain ? buffer_pick : '0;
+    buffer_other = buffer_valid & ~buffer_pick;
     for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      if (drain_select[i]) begin
-        drain_slot = drain_slot | buffer_slot[i];
-        drain_context = drain_context | buffer_context[i];
+      buffer_away[i] = buffer_other[i] && !(input_switch && buffer_slot[i][0] == line.slot[0]);
+    end
+    if (lookup_valid && lookup_load && !lookup_evicted && |lookup_hit) begin
+      pick_next = lookup_hit;
+    end else if (|buffer_away) begin
+      pick_next = lowest(buffer_away);
+    end else if (|buffer_other) begin
+      pick_next = lowest(buffer_other);
+    end else begin
+      pick_next = buffer_pick;
+    end
+    for (int b = 0; b < SLOT_W; b++) begin
+      logic [BUFFER_ENTRIES-1:0] column;
+      for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+        column[i] = pick_next[i] && buffer_slot[i][b];
       end
+      pick_slot_next[b] = |column;
     end
   end
 
@@ -754,22 +873,22 @@ module rge_walker
         ram_enable[m] = 1'b1;
         ram_write[m] = 1'b1;
         ram_address[m] = context_clear_slot[SLOT_W-1:1];
-      end else if (evict_direct && live_slot[0] == m[0]) begin
+      end else if (evict_direct && evict_slot[0] == m[0]) begin
         ram_enable[m] = 1'b1;
         ram_write[m] = 1'b1;
-        ram_address[m] = live_slot[SLOT_W-1:1];
-      end else if (drain && drain_slot[0] == m[0]) begin
+        ram_address[m] = evict_slot[SLOT_W-1:1];
+      end else if (drain && pick_slot[0] == m[0]) begin
         ram_enable[m] = 1'b1;
         ram_write[m] = 1'b1;
-        ram_address[m] = drain_slot[SLOT_W-1:1];
+        ram_address[m] = pick_slot[SLOT_W-1:1];
       end
     end
     if (sweep_write || context_clear) begin
       ram_write_data = '0;
     end else if (evict_direct) begin
-      ram_write_data = live_context;
+      ram_write_data = evict_context;
     end else begin
-      ram_write_data = drain_context;
+      ram_write_data = pick_context;
     end
   end
 
@@ -798,21 +917,25 @@ module rge_walker
   );
 
   // admission
-  logic                        input_switch;
   logic [COUNT_W-1:0]          pending;
 
-  assign input_switch = line_valid && (lookup_valid ? line.slot != lookup_line.slot
-                                                    : !ahead_valid || line.slot != ahead_slot);
+  logic [15:0]                 occupied;
+  logic [3:0][2:0]             occupied_group;
+
+  assign occupied = 16'({buffer_valid, evict_valid, input_switch, lookup_valid && lookup_load,
+                         prepare_valid && prepare_load});
 
   always_comb begin
-    pending = COUNT_W'(RESERVED_SWITCHES) + COUNT_W'(input_switch) + COUNT_W'(lookup_valid && lookup_load)
-              + COUNT_W'(prepare_valid && prepare_load) + COUNT_W'(evict_buffer);
-    for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      pending = pending + COUNT_W'(buffer_valid[i]);
+    for (int g = 0; g < 4; g++) begin
+      occupied_group[g] = 3'(occupied[4*g]) + 3'(occupied[4*g + 1]) + 3'(occupied[4*g + 2])
+                          + 3'(occupied[4*g + 3]);
     end
+    pending = COUNT_W'(RESERVED_SWITCHES) + COUNT_W'(occupied_group[0]) + COUNT_W'(occupied_group[1])
+              + COUNT_W'(occupied_group[2]) + COUNT_W'(occupied_group[3]);
   end
 
-  assign idle = !lookup_valid && !prepare_valid && !update_valid && !walk_valid && buffer_valid == '0;
+  assign idle = !lookup_valid && !prepare_valid && !update_valid && !finish_valid && !walk_valid
+                && !evict_valid && buffer_valid == '0;
 
   // control registers
   always_ff @(posedge clk) begin
@@ -820,25 +943,33 @@ module rge_walker
       lookup_valid <= 1'b0;
       prepare_valid <= 1'b0;
       update_valid <= 1'b0;
+      finish_valid <= 1'b0;
       walk_valid <= 1'b0;
       ahead_valid <= 1'b0;
       live_valid <= 1'b0;
+      evict_valid <= 1'b0;
       buffer_valid <= '0;
+      buffer_pick <= '0;
+      pick_slot <= '0;
       room <= 1'b0;
     end else begin
       lookup_valid <= line_valid;
       prepare_valid <= lookup_valid;
       update_valid <= prepare_valid;
-      walk_valid <= update_valid;
+      finish_valid <= update_valid;
+      walk_valid <= finish_valid;
       if (lookup_valid) begin
         ahead_valid <= 1'b1;
       end
-      if (update_valid) begin
+      if (prepare_valid && prepare_load) begin
         live_valid <= 1'b1;
       end
+      evict_valid <= evicting;
       for (int i = 0; i < BUFFER_ENTRIES; i++) begin
         buffer_valid[i] <= (buffer_valid[i] && !drain_done[i] && !buffer_kill[i]) || buffer_insert[i];
       end
+      buffer_pick <= pick_next;
+      pick_slot <= pick_slot_next;
       room <= pending <= COUNT_W'(BUFFER_ENTRIES);
     end
   end
@@ -852,35 +983,43 @@ module rge_walker
       ahead_slot <= lookup_line.slot;
       prepare_line <= lookup_line;
       prepare_load <= lookup_load;
-      prepare_cached <= lookup_cached;
+      prepare_stashed <= lookup_evicted;
+      prepare_buffered <= !lookup_evicted && |lookup_hit;
       prepare_fields <= lookup_fields;
     end
-    if (lookup_valid && lookup_load && lookup_cached) begin
-      stash_context <= lookup_live ? live_context : drain_context;
+    if (lookup_valid && lookup_load && lookup_evicted) begin
+      stash_context <= evict_context;
     end
     if (prepare_valid) begin
       update_line <= prepare_line;
-      update_load <= prepare_load;
       update_fields <= prepare_fields;
       update_next_bound <= next_bound;
-      update_end_bound <= end_bound;
-    end
-    if (prepare_valid && prepare_load) begin
-      load_context <= load_next;
     end
     if (update_valid) begin
+      finish_line <= update_line;
+      finish <= finish_next;
+    end
+    if (finish_valid) begin
       walk <= walk_next;
-      live_slot <= update_line.slot;
+    end
+    if (evicting) begin
+      evict_slot <= live_slot;
+      evict_context <= update_valid ? context_new : live_context;
     end
     if (context_clear && live_slot == context_clear_slot) begin
       live_context <= '0;
+    end else if (prepare_valid && prepare_load) begin
+      live_context <= load_next;
     end else if (update_valid) begin
       live_context <= context_new;
     end
+    if (prepare_valid && prepare_load) begin
+      live_slot <= prepare_line.slot;
+    end
     for (int i = 0; i < BUFFER_ENTRIES; i++) begin
       if (buffer_insert[i]) begin
-        buffer_slot[i] <= live_slot;
-        buffer_context[i] <= live_context;
+        buffer_slot[i] <= evict_slot;
+        buffer_context[i] <= evict_context;
       end
     end
   end

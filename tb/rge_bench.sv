@@ -377,6 +377,7 @@ module rge_bench #(
   task automatic settle(int limit = 3000);
     drain();
     @(posedge clk);
+    output_quiet = 0;
     while (!board.idle()) begin
       @(posedge clk);
       if (output_quiet > limit) begin
@@ -543,8 +544,8 @@ module rge_bench #(
     int connections[$];
     real gbps;
     bring_up();
-    enable_range(0, 8);
-    for (int c = 0; c < 8; c++)
+    enable_range(0, ENTRIES);
+    for (int c = 0; c < ENTRIES; c++)
       connections.push_back(c);
     measure_from = cycle + 1500;
     measure_to = measure_from + 8000;

@@ -33,6 +33,7 @@ module rge_tb;
 
   rge dut (.*);
 
-  rge_bench bench (.*);
+  // the block's default residue cache size
+  rge_bench #(.ENTRIES(4)) bench (.*);
 
 endmodule

@@ -1,0 +1,128 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/rge
+FLOW_RTL ?= rtl/rge_pkg.sv $(filter-out rtl/rge_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_SDC := constraints/rge_flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC)
+
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/rge/base
+ORFS_REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/rge/base
+ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs FLOW_RTL="$(FLOW_RTL)" \
+  YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) OPENSTA_EXE=$(shell command -v sta) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+OPENROAD_STAGE := FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" FLOW_BUILD=$(FLOW_BUILD) \
+  /usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -exit
+
+# A stage runs again only when the contents of its inputs change. Each stage depends on a stamp
+# that holds the hashes of its inputs and settings, and the stamp is rewritten only when they differ.
+define content_stamp
+$(FLOW_BUILD)/stamps/$(1).sha256: $(2) flow_force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call openroad_stage,SCRIPT,TARGET)
+define openroad_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "openroad $(1) -> $(2)"
+	@$(OPENROAD_STAGE) $(1) > $(FLOW_BUILD)/logs/$(notdir $(basename $(2))).log 2>&1 \
+	  || { rm -f $(2); tail -40 $(FLOW_BUILD)/logs/$(notdir $(basename $(2))).log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/logs/$(notdir $(basename $(2))).log
+endef
+
+.PHONY: flow_force synth floorplan grid scan global-place repair place place-report check-floorplan \
+  check-floorplan-narrowed
+flow_force:
+
+# synthesis
+$(eval $(call content_stamp,synth,$(FLOW_RTL) flow/config.mk flow/synth.tcl,$(FLOW_VT) $(FLOW_DONT_USE)))
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth.sha256
+	@rm -rf $(FLOW_BUILD)/orfs
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "yosys flow/synth.tcl -> $@"
+	@TMPDIR=/tmp $(ORFS_MAKE) do-yosys > $(FLOW_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	@cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_cells.txt $(FLOW_BUILD)/reports/
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@cat $(FLOW_BUILD)/reports/synth_cells.txt
+
+synth: $(FLOW_BUILD)/synth.v
+
+# floorplan, macros, pins and taps
+$(eval $(call content_stamp,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan.sha256
+	$(call openroad_stage,flow/floorplan.tcl,$@)
+
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+
+# power grid
+$(eval $(call content_stamp,grid,$(FLOW_BUILD)/2_1_floorplan.odb flow/grid.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/2_2_grid.odb: $(FLOW_BUILD)/stamps/grid.sha256
+	$(call openroad_stage,flow/grid.tcl,$@)
+
+grid: $(FLOW_BUILD)/2_2_grid.odb
+
+# scan flops
+$(eval $(call content_stamp,scan,$(FLOW_BUILD)/2_2_grid.odb flow/scan.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/2_3_scan.odb: $(FLOW_BUILD)/stamps/scan.sha256
+	$(call openroad_stage,flow/scan.tcl,$@)
+
+scan: $(FLOW_BUILD)/2_3_scan.odb
+
+# global placement
+$(eval $(call content_stamp,global_place,$(FLOW_BUILD)/2_3_scan.odb flow/global_place.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/stamps/global_place.sha256
+	$(call openroad_stage,flow/global_place.tcl,$@)
+
+global-place: $(FLOW_BUILD)/3_1_global.odb
+
+# electrical and timing repair
+$(eval $(call content_stamp,repair,$(FLOW_BUILD)/3_1_global.odb flow/repair.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/3_2_repair.odb: $(FLOW_BUILD)/stamps/repair.sha256
+	$(call openroad_stage,flow/repair.tcl,$@)
+
+repair: $(FLOW_BUILD)/3_2_repair.odb
+
+# detailed placement
+$(eval $(call content_stamp,detail_place,$(FLOW_BUILD)/3_2_repair.odb flow/detail_place.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/stamps/detail_place.sha256
+	$(call openroad_stage,flow/detail_place.tcl,$@)
+
+place: $(FLOW_BUILD)/3_place.odb
+
+# timing at placement, by unit
+$(eval $(call content_stamp,place_report,$(FLOW_BUILD)/3_place.odb flow/report_timing.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/reports/3_place_timing.txt: $(FLOW_BUILD)/stamps/place_report.sha256
+	@mkdir -p $(FLOW_BUILD)/logs
+	@FLOW_REPORT_STAGE=3_place $(OPENROAD_STAGE) flow/report_timing.tcl > $(FLOW_BUILD)/logs/3_place_timing.log 2>&1 \
+	  || { rm -f $@; tail -40 $(FLOW_BUILD)/logs/3_place_timing.log; exit 1; }
+	@head -30 $@
+
+place-report: $(FLOW_BUILD)/reports/3_place_timing.txt
+
+# floorplan and scan targets, held to the placed database
+check-floorplan: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/3_place.odb
+	@FLOOR_DB=$(FLOW_BUILD)/2_1_floorplan.odb PLACE_DB=$(FLOW_BUILD)/3_place.odb \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a floorplan whose staging RAM 1 stands 8 um west of its place, which narrows
+# the channel at its pins to 4 um. The target passes only when the check fails.
+NARROWED := $(FLOW_BUILD)/narrowed
+NARROWED_STAGE := FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" FLOW_BUILD=$(NARROWED) openroad -no_init -exit
+check-floorplan-narrowed: $(FLOW_BUILD)/synth.v
+	@mkdir -p $(NARROWED)/logs $(NARROWED)/reports
+	@cp $(FLOW_BUILD)/synth.v $(NARROWED)/synth.v
+	@for stage in floorplan grid scan; do \
+	  echo "openroad flow/$$stage.tcl (narrowed)"; \
+	  FLOW_MACRO_SHIFT="stage_ram_1 -8.0" $(NARROWED_STAGE) flow/$$stage.tcl > $(NARROWED)/logs/$$stage.log 2>&1 \
+	    || { tail -20 $(NARROWED)/logs/$$stage.log; exit 1; }; \
+	done
+	@if FLOOR_DB=$(NARROWED)/2_1_floorplan.odb PLACE_DB=$(NARROWED)/2_3_scan.odb FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_VT="$(FLOW_VT)" openroad -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a narrowed channel"; exit 1; \
+	else \
+	  echo "the floorplan check failed on the narrowed channel, as it must"; \
+	fi
