@@ -20,9 +20,8 @@ module rge_walker
   localparam int POSITION_W = MSG_W + 1;
 
   // write buffer sizing
-  localparam int BUFFER_ENTRIES = 12;
+  localparam int BUFFER_ENTRIES = 14;
   localparam int RESERVED_SWITCHES = REASSEMBLY_DEPTH + 3 + 2;
-  localparam int COUNT_W = 6;
 
   localparam logic [1:0] WRITE_NONE = 2'd0;
   localparam logic [1:0] WRITE_FIELDS = 2'd1;
@@ -54,7 +53,8 @@ module rge_walker
   localparam int CAPTURE_W = $bits(capture_t);
 
   typedef struct packed {
-    logic [2:0]          reserved;
+    logic [1:0]          reserved;
+    logic                write_dead;
     logic                capture_fresh;
     logic [WORK_W-1:0]   work;
     logic [HEADER_W-1:0] header;
@@ -97,7 +97,6 @@ module rge_walker
     logic                  write_event;
     logic                  has_next;
     logic [HEADER_W-1:0]   header;
-    logic [HEADER_W-1:0]   header_less;
     write_t                write;
     logic [MSG_W-1:0]      data_start;
     logic                  data_open;
@@ -111,6 +110,34 @@ module rge_walker
 
   function automatic logic [BUFFER_ENTRIES-1:0] lowest(input logic [BUFFER_ENTRIES-1:0] entries);
     lowest = entries & (~entries + 1'b1);
+  endfunction
+
+  // a + 1 == b without a carry chain: a ^ b is a run of low ones and a holds the ones below its top
+  function automatic logic follows(input logic [MSG_W-4:0] a, input logic [MSG_W-4:0] b);
+    logic [MSG_W-4:0] flipped;
+    flipped = a ^ b;
+    follows = flipped[0] && ((flipped >> 1) & ~flipped) == '0 && (a & flipped) == (flipped >> 1);
+  endfunction
+
+  // at most `limit` of the flags are set, summed as a tree
+  function automatic logic at_most(input logic [31:0] flags, input logic [5:0] limit);
+    logic [15:0][1:0] pairs;
+    logic [7:0][2:0]  quads;
+    logic [3:0][3:0]  octets;
+    logic [1:0][4:0]  halves;
+    for (int k = 0; k < 16; k++) begin
+      pairs[k] = 2'(flags[2*k]) + 2'(flags[2*k + 1]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      quads[k] = 3'(pairs[2*k]) + 3'(pairs[2*k + 1]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      octets[k] = 4'(quads[2*k]) + 4'(quads[2*k + 1]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      halves[k] = 5'(octets[2*k]) + 5'(octets[2*k + 1]);
+    end
+    at_most = 6'(halves[0]) + 6'(halves[1]) <= limit;
   endfunction
 
   function automatic logic [4:0] lane_of(input logic [31:0] lanes);
@@ -162,6 +189,7 @@ module rge_walker
 
   // pipeline registers
   logic                        lookup_valid;
+  logic                        lookup_load;
   line_t                       lookup_line;
   logic                        prepare_valid;
   logic                        prepare_load;
@@ -205,7 +233,6 @@ module rge_walker
   logic [255:0]                ram_read_data [2];
 
   // lookup: context read and field decode
-  logic                        lookup_load;
   prepared_t                   lookup_fields;
   logic [3:0][7:0][7:0]        lookup_bytes;
   logic [3:0][7:0]             lookup_present;
@@ -218,7 +245,6 @@ module rge_walker
   logic [MSG_W:0]              chain_room;
   logic [MSG_W:0]              write_room;
 
-  assign lookup_load = !ahead_valid || lookup_line.slot != ahead_slot;
   assign lookup_bytes = lookup_line.data;
   assign lookup_present = lookup_line.mask;
   assign chain_room = {1'b0, lookup_line.msg_length} - (MSG_W + 1)'(SMB2_HEADER_BYTES);
@@ -488,7 +514,7 @@ module rge_walker
   logic [63:0]                 file_id_new;
 
   assign opening = context_in.write_state == WRITE_NONE;
-  assign fields_active = context_in.write_state == WRITE_FIELDS;
+  assign fields_active = context_in.write_state == WRITE_FIELDS && !context_in.write_dead;
 
   always_comb begin
     write_base = write_in;
@@ -568,7 +594,6 @@ module rge_walker
   // write checks, from the stored fields only
   logic                        write_event;
   logic                        has_next;
-  logic [HEADER_W-1:0]         header_less;
   logic                        padded;
   logic                        write_ok;
   logic                        deciding;
@@ -579,9 +604,8 @@ module rge_walker
 
   // the next header must be the data end rounded up to 8 bytes, which covers both the overlap and the
   // padding bound
-  assign header_less = header - 1'b1;
   assign padded = write_in.data_end[2:0] == 3'h0 ? write_in.data_end[MSG_W-1:3] == (MSG_W - 3)'(header)
-                                                 : write_in.data_end[MSG_W-1:3] == (MSG_W - 3)'(header_less);
+                                                 : follows(write_in.data_end[MSG_W-1:3], (MSG_W - 3)'(header));
   assign write_ok = !write_in.bad && write_in.data_offset >= 16'(SMB2_WRITE_MIN_DATA_OFFSET)
                     && (has_next ? padded : write_in.data_end <= update_line.msg_length);
 
@@ -605,21 +629,24 @@ module rge_walker
   capture_t                    capture_out;
   context_t                    context_new;
 
+  // the write checks come last, so the state for a passed check is prepared without them
+  logic [1:0]                  passed_state;
+  logic [1:0]                  held_state;
+
+  assign passed_state = write_in.length_nonzero && !data_past ? WRITE_DATA : WRITE_NONE;
+
   always_comb begin
     unique case (context_in.write_state)
-      WRITE_NONE: write_state_new = write_opens ? WRITE_FIELDS : WRITE_NONE;
-      WRITE_FIELDS: begin
-        if (!write_event) begin
-          write_state_new = WRITE_FIELDS;
-        end else if (length_here) begin
-          write_state_new = WRITE_CHECK;
-        end else begin
-          write_state_new = data_open && !data_done ? WRITE_DATA : WRITE_NONE;
-        end
-      end
-      WRITE_CHECK: write_state_new = data_open && !data_done ? WRITE_DATA : WRITE_NONE;
-      default: write_state_new = data_done ? WRITE_NONE : WRITE_DATA;
+      WRITE_NONE: held_state = command_event && is_write ? WRITE_FIELDS : WRITE_NONE;
+      WRITE_FIELDS: held_state = write_event ? WRITE_CHECK : WRITE_FIELDS;
+      WRITE_CHECK: held_state = WRITE_CHECK;
+      default: held_state = data_past ? WRITE_NONE : WRITE_DATA;
     endcase
+    if (!deciding) begin
+      write_state_new = held_state;
+    end else begin
+      write_state_new = write_ok ? passed_state : WRITE_NONE;
+    end
   end
 
   // the work bits hold write fields until the data ends, chosen without waiting for the write checks
@@ -653,10 +680,12 @@ module rge_walker
       context_new.header = capture_new.next_header[HEADER_W-1:0];
     end
     context_new.write_state = write_state_new;
+    context_new.write_dead = context_in.write_dead || (command_event && is_write && !write_opens);
     context_new.capture_fresh = keep_write;
     context_new.work = keep_write ? write_new : WORK_W'(capture_out);
     if (message_end) begin
       context_new.reserved = '0;
+      context_new.write_dead = 1'b0;
       context_new.capture_fresh = 1'b0;
       context_new.work = '0;
       context_new.header = '0;
@@ -664,6 +693,26 @@ module rge_walker
       context_new.have_write = 1'b0;
       context_new.chain_done = 1'b0;
       context_new.active = 1'b0;
+    end
+  end
+
+  // the updated context enters the live register through the last mux
+  logic                        live_load;
+  logic                        live_clear;
+  logic                        live_update;
+  context_t                    live_held;
+
+  assign live_load = prepare_valid && prepare_load;
+  assign live_clear = context_clear && live_slot == context_clear_slot;
+  assign live_update = update_valid && !live_load && !live_clear;
+
+  always_comb begin
+    if (live_clear) begin
+      live_held = '0;
+    end else if (live_load) begin
+      live_held = load_next;
+    end else begin
+      live_held = live_context;
     end
   end
 
@@ -681,7 +730,6 @@ module rge_walker
     finish_next.write_event = write_event;
     finish_next.has_next = has_next;
     finish_next.header = header;
-    finish_next.header_less = header_less;
     finish_next.write = write_new;
     finish_next.data_start = MSG_W'({write_new.base, 3'h0}) + MSG_W'(write_new.data_offset);
     finish_next.data_open = data_open;
@@ -708,7 +756,7 @@ module rge_walker
   assign finish_start = finish.data_start;
   assign finish_padded = finish.write.data_end[2:0] == 3'h0
                          ? finish.write.data_end[MSG_W-1:3] == (MSG_W - 3)'(finish.header)
-                         : finish.write.data_end[MSG_W-1:3] == (MSG_W - 3)'(finish.header_less);
+                         : follows(finish.write.data_end[MSG_W-1:3], (MSG_W - 3)'(finish.header));
   assign finish_ok = !finish.write.bad && finish.write.data_offset >= 16'(SMB2_WRITE_MIN_DATA_OFFSET)
                      && (finish.has_next ? finish_padded : finish.write.data_end <= finish_line.msg_length);
   assign write_length = finish.write.data_end - finish_start;
@@ -774,6 +822,7 @@ module rge_walker
   logic                        reading;
   logic                        sweep_write;
   logic [1:0]                  macro_read;
+  logic [1:0]                  macro_busy;
   logic                        evicting;
   logic                        evict_direct;
   logic                        evict_buffer;
@@ -797,25 +846,26 @@ module rge_walker
   assign sweep_write = sweep_active && !sweep_row[6];
   assign macro_read[0] = reading && !lookup_line.slot[0];
   assign macro_read[1] = reading && lookup_line.slot[0];
+
+  // writes give way to any lookup that may read, found in the buffer or not, to keep hits off this path
+  assign macro_busy[0] = lookup_valid && lookup_load && !lookup_line.slot[0];
+  assign macro_busy[1] = lookup_valid && lookup_load && lookup_line.slot[0];
   assign evicting = prepare_valid && prepare_load && live_valid;
-  assign evict_direct = evict_valid && !macro_read[evict_slot[0]] && !sweep_write && !context_clear;
+  assign evict_direct = evict_valid && !macro_busy[evict_slot[0]] && !sweep_write && !context_clear;
   assign evict_buffer = evict_valid && !evict_direct && !(context_clear && evict_slot == context_clear_slot);
 
   always_comb begin
     for (int i = 0; i < BUFFER_ENTRIES; i++) begin
       buffer_same[i] = buffer_valid[i] && buffer_slot[i] == evict_slot;
-      buffer_kill[i] = (context_clear && buffer_slot[i] == context_clear_slot) || (evict_direct && buffer_same[i]);
+      buffer_kill[i] = (context_clear && buffer_slot[i] == context_clear_slot) || (evict_valid && buffer_same[i]);
       lookup_hit[i] = buffer_valid[i] && buffer_slot[i] == lookup_line.slot;
     end
   end
 
-  always_comb begin
-    buffer_free = lowest(~buffer_valid);
-    buffer_insert = '0;
-    if (evict_buffer) begin
-      buffer_insert = |buffer_same ? buffer_same : buffer_free;
-    end
-  end
+  // The evicted copy is always written into the first free entry, and only its valid bit waits for the
+  // port decision. An older entry of the same slot is dropped instead of overwritten.
+  assign buffer_free = lowest(~buffer_valid);
+  assign buffer_insert = evict_buffer ? buffer_free : '0;
 
   // One entry is picked a cycle ahead, so that the drain and the forward to the prepare stage both come
   // from a registered select. An entry found by a lookup is picked for the next cycle. Otherwise another
@@ -832,7 +882,7 @@ module rge_walker
   end
 
   always_comb begin
-    drain = |(buffer_pick & buffer_valid) && !macro_read[pick_slot[0]] && !evict_direct && !sweep_write
+    drain = |(buffer_pick & buffer_valid) && !macro_busy[pick_slot[0]] && !evict_direct && !sweep_write
             && !context_clear;
     drain_done = drain ? buffer_pick : '0;
     buffer_other = buffer_valid & ~buffer_pick;
@@ -846,7 +896,7 @@ module rge_walker
     end else if (|buffer_other) begin
       pick_next = lowest(buffer_other);
     end else begin
-      pick_next = buffer_pick;
+      pick_next = buffer_pick & buffer_valid;
     end
     for (int b = 0; b < SLOT_W; b++) begin
       logic [BUFFER_ENTRIES-1:0] column;
@@ -917,22 +967,13 @@ module rge_walker
   );
 
   // admission
-  logic [COUNT_W-1:0]          pending;
+  logic [31:0]                 occupied;
+  logic                        room_next;
 
-  logic [15:0]                 occupied;
-  logic [3:0][2:0]             occupied_group;
-
-  assign occupied = 16'({buffer_valid, evict_valid, input_switch, lookup_valid && lookup_load,
-                         prepare_valid && prepare_load});
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      occupied_group[g] = 3'(occupied[4*g]) + 3'(occupied[4*g + 1]) + 3'(occupied[4*g + 2])
-                          + 3'(occupied[4*g + 3]);
-    end
-    pending = COUNT_W'(RESERVED_SWITCHES) + COUNT_W'(occupied_group[0]) + COUNT_W'(occupied_group[1])
-              + COUNT_W'(occupied_group[2]) + COUNT_W'(occupied_group[3]);
-  end
+  // the incoming line arrives late, so it only selects between two counts
+  assign occupied = 32'({buffer_valid, evict_valid, lookup_valid && lookup_load, prepare_valid && prepare_load});
+  assign room_next = input_switch ? at_most(occupied, 6'(BUFFER_ENTRIES - RESERVED_SWITCHES - 1))
+                                  : at_most(occupied, 6'(BUFFER_ENTRIES - RESERVED_SWITCHES));
 
   assign idle = !lookup_valid && !prepare_valid && !update_valid && !finish_valid && !walk_valid
                 && !evict_valid && buffer_valid == '0;
@@ -970,7 +1011,7 @@ module rge_walker
       end
       buffer_pick <= pick_next;
       pick_slot <= pick_slot_next;
-      room <= pending <= COUNT_W'(BUFFER_ENTRIES);
+      room <= room_next;
     end
   end
 
@@ -978,6 +1019,7 @@ module rge_walker
   always_ff @(posedge clk) begin
     if (line_valid) begin
       lookup_line <= line;
+      lookup_load <= input_switch;
     end
     if (lookup_valid) begin
       ahead_slot <= lookup_line.slot;
@@ -1006,18 +1048,16 @@ module rge_walker
       evict_slot <= live_slot;
       evict_context <= update_valid ? context_new : live_context;
     end
-    if (context_clear && live_slot == context_clear_slot) begin
-      live_context <= '0;
-    end else if (prepare_valid && prepare_load) begin
-      live_context <= load_next;
-    end else if (update_valid) begin
+    if (live_update) begin
       live_context <= context_new;
+    end else if (live_load || live_clear) begin
+      live_context <= live_held;
     end
     if (prepare_valid && prepare_load) begin
       live_slot <= prepare_line.slot;
     end
     for (int i = 0; i < BUFFER_ENTRIES; i++) begin
-      if (buffer_insert[i]) begin
+      if (evict_valid && buffer_free[i]) begin
         buffer_slot[i] <= evict_slot;
         buffer_context[i] <= evict_context;
       end
