@@ -22,6 +22,10 @@ module rge_postq
   localparam int HOLD_LIMIT = RAM_DEPTH + 2;
   localparam int WAIT_DEPTH = 3;
 
+  // the splitter can open a page in every cycle and two in one cycle, and a ram read takes two
+  // cycles to reach the prefetch, so two frames in flops run dry on the third opening in a row
+  localparam int PREFETCH = 8;
+
   logic        port_offered;
   logic        port_open;
   logic        port_valid;
@@ -44,9 +48,11 @@ module rge_postq
   // verilator lint_on UNUSEDSIGNAL
   logic        read_pending;
 
+  logic [39:0] ready_frame [PREFETCH];
+  logic [3:0]  fill;
+  logic [3:0]  fill_next;
+  logic [3:0]  left;
   logic [1:0]  take;
-  logic [1:0]  left;
-  logic [1:0]  count_next;
 
   logic [9:0]  stock;
   logic [9:0]  held_next;
@@ -106,7 +112,7 @@ module rge_postq
   // ram port
   // prefetch reads win so that the prefetch refills as early as possible, and writes take the
   // cycles in between
-  assign ram_read = ram_count != '0 && 32'(post_count) + 32'(read_pending) < 2;
+  assign ram_read = ram_count != '0 && 32'(fill) + 32'(read_pending) < PREFETCH;
   assign ram_write = !ram_read && wait_count != '0 && ram_count != 9'(RAM_DEPTH);
   assign ram_next = ram_count + 9'(ram_write) - 9'(ram_read);
 
@@ -141,34 +147,39 @@ module rge_postq
   end
 
   // prefetch
-  // a take larger than post_count is cut back so that the count cannot wrap
-  assign take = post_take > post_count ? post_count : post_take;
-  assign left = post_count - take;
-  assign count_next = left + 2'(read_pending);
+  // a take larger than the fill is cut back so that the fill cannot wrap
+  assign take = 4'(post_take) > fill ? 2'(fill) : post_take;
+  assign left = fill - 4'(take);
+  assign fill_next = left + 4'(read_pending);
 
   always_ff @(posedge clk) begin
-    if (read_pending && left == 2'd0) begin
-      post_frame_0 <= ram_read_data[39:0];
-    end else if (take == 2'd1) begin
-      post_frame_0 <= post_frame_1;
-    end
-    if (read_pending && left == 2'd1) begin
-      post_frame_1 <= ram_read_data[39:0];
+    for (int i = 0; i < PREFETCH; i++) begin
+      if (read_pending && left == 4'(i)) begin
+        ready_frame[i] <= ram_read_data[39:0];
+      end else if (take == 2'd2 && i + 2 < PREFETCH) begin
+        ready_frame[i] <= ready_frame[i + 2];
+      end else if (take == 2'd1 && i + 1 < PREFETCH) begin
+        ready_frame[i] <= ready_frame[i + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      post_count <= '0;
+      fill <= '0;
     end else begin
-      post_count <= count_next;
+      fill <= fill_next;
     end
   end
+
+  assign post_frame_0 = ready_frame[0];
+  assign post_frame_1 = ready_frame[1];
+  assign post_count = fill >= 4'd2 ? 2'd2 : 2'(fill);
 
   // room and buf_tready
   // room compares the count before the take against one threshold per take value, to keep
   // post_take off the long path; buf_tready ignores takes and assumes a beat whenever it was high
-  assign stock = 10'(ram_next) + 10'(ram_read) + 10'(post_count) + 10'(read_pending);
+  assign stock = 10'(ram_next) + 10'(ram_read) + 10'(fill) + 10'(read_pending);
   assign held_next = 10'(wait_next) + stock;
 
   always_ff @(posedge clk) begin
