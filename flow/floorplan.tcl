@@ -38,14 +38,20 @@ set b [expr {-2.0 * $m * ($a + 1.0)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# Core height is a whole number of 2.16 um steps (eight rows, 45 M4 tracks),
-# and the width is then fitted to the area on a 0.432 um step (eight sites, nine M5 tracks).
-# Of the two heights next to the solution, the one closer to the aspect ratio is taken.
+# Core height is a whole number of 2.16 um steps (eight rows, 45 M4 tracks), so that rows fill the
+# core and macros flush with the north edge keep their pins on track. The width is taken between
+# the one that meets the area and the one that meets the aspect ratio, on a 0.432 um step (eight
+# sites, nine M5 tracks), which splits the rounding error between the two. Of the two heights next
+# to the solution, the one with the smaller error is kept.
 set best 1e9
 foreach steps [list [expr {floor(($die_height - 2.0 * $m) / 2.16)}] [expr {ceil(($die_height - 2.0 * $m) / 2.16)}]] {
   set height [expr {$steps * 2.16}]
-  set width [expr {round($core_target / $height / 0.432) * 0.432}]
-  set error [expr {abs(($width + 2.0 * $m) / ($height + 2.0 * $m) - $a)}]
+  set area_width [expr {$core_target / $height}]
+  set aspect_width [expr {$a * ($height + 2.0 * $m) - 2.0 * $m}]
+  set width [expr {round(sqrt($area_width * $aspect_width) / 0.432) * 0.432}]
+  set utilization_error [expr {abs($core_target * $utilization / ($width * $height) - $utilization) / $utilization_tolerance}]
+  set aspect_error [expr {abs(($width + 2.0 * $m) / ($height + 2.0 * $m) / $a - 1.0) / $aspect_tolerance}]
+  set error [expr {max($utilization_error, $aspect_error)}]
   if {$error < $best} {
     set best $error
     set core_height $height
@@ -170,7 +176,9 @@ if {[info exists ::env(FLOW_MACRO_SHIFT)]} {
   lassign $::env(FLOW_MACRO_SHIFT) name distance
   foreach inst [macros_of $name] {
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + round($distance * $dbu)}] $y
+    $inst setPlacementStatus FIRM
   }
 }
 

@@ -11,6 +11,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 repair_design -verbose
+
+# Slack seen inside repair_timing drifted 200 ps from a fresh analysis of the same database when
+# it ran on the estimate from before repair_design, so the estimate is taken again here.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 global_connect
