@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard sim/*.sv))
 include flow/flow.mk
 include model/murphi/model.mk
 
-.PHONY: help lint ci function early residue reset-sim signoff
+.PHONY: help lint ci function early residue xcheck
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -18,7 +18,7 @@ help:
 	@echo "make place     synthesis, floorplan, grid, scan flops and placement"
 	@echo "make early     early sign-off on the placed database"
 	@echo "make model     Murphi models of the reassembly protocol and pipeline"
-	@echo "make signoff   every stage to GDS and the whole sign-off run"
+	@echo "make xcheck    four-state reset check of the synthesized netlist"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rge $(RTL) $(MACRO_MODELS)
@@ -32,4 +32,7 @@ early: build/rge/3_place.odb
 residue:
 	bash tests/run_residue.sh build/residue
 
-ci: function residue place early check-floorplan
+xcheck: build/rge/synth.v
+	bash tests/xcheck/run.sh build/rge/synth.v build/xcheck
+
+ci: function residue xcheck place early check-floorplan

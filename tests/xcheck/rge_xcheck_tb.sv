@@ -39,12 +39,17 @@ module rge_xcheck_tb;
 
   // control outputs after the minimum reset
   initial begin
+    // a deliberately bad environment, to show that the check can fail
+    if ($test$plusargs("floating_reset"))
+      rst_n = 1'bx;
     repeat (8) @(posedge clk);
     #0.1 rst_n = 1'b1;
     for (cycle = 0; cycle < 300; cycle = cycle + 1) begin
       @(posedge clk);
       #0.2;
-      if ($isunknown({rx_tready, buf_tready, pay_tvalid, desc_tvalid, cred_valid, scan_out})) begin
+      // each output alone, because Icarus misreads $isunknown on a concatenation
+      if ($isunknown(rx_tready) || $isunknown(buf_tready) || $isunknown(pay_tvalid) || $isunknown(desc_tvalid)
+          || $isunknown(cred_valid) || $isunknown(scan_out)) begin
         failures = failures + 1;
         if (failures <= 10)
           $display("unknown control output %0d cycles after reset: rx_tready=%b buf_tready=%b pay_tvalid=%b desc_tvalid=%b cred_valid=%b",
