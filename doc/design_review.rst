@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the revised plan was reviewed again.
 Every row below is a fault that was shown with a concrete case, worked step by step through the plan. Rows R1 to
-R15 come from the first review and rows S1 to S6 from the second. Every fix is part of Specification, and where
-a later change replaced a fix, the row gives the fix as it now stands. No covering test or run has produced a
-result yet.
+R15 come from the first review and rows S1 to S6 from the second. Row M1 is a counterexample found by the message
+model. Every fix is part of Specification, and where a later change replaced a fix, the row gives the fix as it
+now stands. The status gives the result of the covering runs, which Specification lists under Verification.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ result yet.
      - The cache is looked up in S4 and written in S5, after the message offset is known. A fragment whose
        connection is in S5 takes the entry being written, and a connection in S1 to S3 is never a spill victim.
      - Bench run ``spill``, pipeline model
-     - not yet run
+     - pass
    * - R2
      - serious
      - A WRITE of 4,112 bytes ends with 16 bytes in one line. Parking them in the residue cache waits for a
@@ -34,16 +34,16 @@ result yet.
        follows rotator A, and its fill is counted in admission.
      - Bench runs ``chains`` (messages of 1 to 8 bytes past a line, then silence or a new message) and
        ``workload``
-     - not yet run
+     - pass
    * - R3
      - serious
      - A compound of three 120-byte commands puts headers in lanes 0, 24 and 16. For lanes 16 and 24
        NextCommand lies in the connection's next line, so reading it from the header's line loads a wrong
        distance.
-     - The walker keeps field-pending flags in its state and in the context, and takes NextCommand, the flags
-       and the identifiers from the following lines of that connection.
+     - The walker keeps the header offset in its live state and in the context, and takes NextCommand, the
+       flags and the identifiers from the following lines of that connection, found by their line number.
      - Bench run ``chains``
-     - not yet run
+     - pass
    * - R4
      - serious
      - A 64 KiB WRITE in back-to-back 1,364-byte fragments reads its context before the previous fragment has
@@ -51,10 +51,10 @@ result yet.
        ingress reacts.
      - The live context is held in flops and forwarded by slot from the update stage and the write buffer.
        Consecutive fragments of one connection skip the read and the write. The write buffer is protected by
-       ``walker_room``. One-beat fragments of different connections on one context macro run at one per two
-       cycles, a stated limit.
+       ``walker_room`` (14 entries). One-beat fragments of different connections on one context macro run at
+       one per two cycles, a stated limit.
      - Bench runs ``chains`` and ``context``, pipeline model
-     - not yet run
+     - pass
    * - R5
      - serious
      - An ``ENABLE`` followed by a fragment on the next beat reaches S1 before the new row. A ``DISABLE`` or slot
@@ -63,7 +63,7 @@ result yet.
        and ``DISABLE`` abort the message, close its page with an aborted ``PAGE`` descriptor and clear the
        residue entry, and ``ENABLE`` also clears the context slot.
      - Bench run ``config``, message model
-     - not yet run
+     - pass
    * - R6
      - serious
      - A fragment with DataLength 1,000 ends after 264 bytes. The advance of 1,000 bytes is already committed,
@@ -72,15 +72,15 @@ result yet.
        writes the error mark in that beat's free S4 slot, the connection drops fragments until it is enabled
        again, and the error is reported. A malformed NextCommand ends the chain.
      - Bench run ``errors``
-     - not yet run
+     - pass
    * - R7
      - serious
      - With 4 residue entries and a fifth connection, the spill decided in S1 stops the port one beat too late,
        and the evicted connection's next fragment passes its own spill line.
      - The spill is decided in S5 with one entry always free. A waiting spill line is searched like an entry, so
        a continuation merges into it. The spill line is counted in the line FIFO's room.
-     - Bench run ``spill``, residue-size simulation at 4 and 12, pipeline model
-     - not yet run
+     - Bench run ``spill`` (``RESIDUE_ENTRIES`` 4), residue-size simulation at 8 and 12, pipeline model
+     - pass
    * - R8
      - serious
      - With the 236 um by 157 um core, the south macro row (state RAMs, both context RAMs, two staging RAMs and
@@ -89,16 +89,16 @@ result yet.
      - Context RAM 1 moves to the north row. The rows need about 189 um and 182 um, and the regions are cut at
        the macro edges.
      - Floorplan check, also run on a floorplan with a narrowed channel, which must fail
-     - not yet run
+     - run in CI
    * - R9
      - serious
      - The context needed about 372 bits against 256, and two units wrote one state row at different pipeline
        positions.
-     - Every memory has one owner. The state row is split into a reassembly half and a page half, and the
-       context keeps identifiers and 32 bits of walker state. The widths rest on three stated bounds: 52-bit
-       host addresses, messages of at most 1 MiB and at most 7 bytes of padding.
+     - Every memory has one owner. The state row is split into a reassembly half and a page half. The context
+       keeps SessionId, TreeId and the volatile half of FileId, and 96 bits of walker state. The widths rest on
+       three stated bounds: 52-bit host addresses, messages of at most 1 MiB and at most 7 bytes of padding.
      - Field budgets in Specification, bench runs ``errors`` and ``post_empty`` at each bound and past it
-     - not yet run
+     - pass
    * - R10
      - moderate
      - The drop budget gave 4 mV to M9 and M8 and 7.8 mV to M4 to M1. At 86 mW (2.3 W/mm\ :sup:`2`) and 7
@@ -113,9 +113,9 @@ result yet.
        after a WRITE could overtake the WRITE's last page descriptor, and an 8-byte WRITE across a page boundary
        needs two descriptors in one cycle.
      - Every descriptor passes one merge point in stream order, two a cycle, counted in admission. A ``PAGE``
-       descriptor leaves after its last payload beat. Two posted buffers are prefetched.
+       descriptor leaves after its last payload beat. Eight posted buffers are prefetched.
      - Bench run ``backpressure``
-     - not yet run
+     - pass
    * - R12
      - moderate
      - Synchronous reset behind group clock gates. The enables are 0 during reset, so the residue valid bits
@@ -123,69 +123,82 @@ result yet.
      - Registers with a reset are never clock-gated, so they see every edge of reset. The minimum reset is 8
        cycles of ``clk``.
      - Reset simulation, sign-off gate simulation from random starts, bench run ``reset``
-     - not yet run
+     - bench passes, reset simulation run in CI, gate simulation not yet run
    * - R13
      - moderate
      - In ``func``, ``scan_in`` and ``scan_out`` had no delay, so their endpoints were unconstrained.
      - ``scan_in`` and ``scan_out`` get 470 ps outside against ``clk`` in ``func``, and the flow closes with
        ``test_mode`` and ``scan_en`` free.
      - Sign-off's early check in CI, in both modes
-     - not yet run
+     - run in CI
    * - R14
      - minor
      - Leaving test mode with ``rst_n`` high runs the block from shifted flop values with no sweep.
      - ``rst_n`` must be low across the fall of ``test_mode`` and for its minimum length after.
      - Bench run ``reset``
-     - not yet run
+     - pass
    * - R15
      - minor
      - Hold buffers at the SRAM inputs and on scan paths add about 10,000 cells that the 50,000 left out.
-     - The 50,000 are logic cells at synthesis, and the floorplan area allows for the buffers on top.
-     - Trial synthesis and placed cell counts in the run records
-     - not yet run
+     - Logic cells are counted at synthesis without buffers, and the floorplan is sized from the synthesized
+       cell area at 56%, so the buffers of repair and scan come on top of it.
+     - Flow synthesis and placement, utilization 61.6% after placement
+     - pass
    * - S1
      - serious
      - The posted buffers run out during a WRITE. Nothing behind the port can stall, so the payload is lost.
      - Admission counts posted buffers. ``rx_tready`` is low while fewer than ``POST_RESERVE`` (86) are held.
-     - Bench run ``post_empty``
-     - not yet run
+       An eight-frame prefetch, refilled every cycle, keeps frames ready for the splitter.
+     - Bench runs ``post_empty`` and ``backpressure``, at seeds 1 to 100
+     - pass
    * - S2
      - serious
      - A legal SMB Direct message without payload (DataLength 0, 20 bytes) marks the connection in error.
      - A fragment with DataLength 0 does credit accounting only.
      - Bench run ``credits``
-     - not yet run
+     - pass
    * - S3
      - serious
      - Nothing replenishes receive credits, so every connection stops once its first credits are used.
      - A transferred credit return adds one credit, held in a pending counter per slot and added in S3.
      - Bench run ``credits``
-     - not yet run
+     - pass
    * - S4
      - serious
      - Re-enabling a connection leaves the old message's context live in the walker.
      - Configuration waits for the walker and splitter to drain, aborts, then clears the residue, the context
        (the RAM row and any live or buffered copy) and the page state.
      - Bench run ``config``
-     - not yet run
+     - pass
    * - S5
      - moderate
      - Closing a staging bank at every fragment end prevents full rate for short fragments.
-     - Staging is one circular buffer counted in lines, and a carry cache keeps each connection's unfinished
-       host line.
+     - Staging is one circular buffer counted in lines and used by every connection, and a carry cache keeps
+       each connection's unfinished host line. The staging holds one page, where two are required.
      - Bench runs ``workload`` and ``power_virus``
-     - not yet run
+     - in part
    * - S6
      - moderate
      - The residue cache spills as soon as ``RESIDUE_ENTRIES`` connections hold partial lines, one fewer than
        stated.
-     - The cache has ``RESIDUE_ENTRIES`` + 1 physical entries.
-     - Bench run ``spill``, residue-size simulation at 4 and 12
-     - not yet run
+     - The cache has ``RESIDUE_ENTRIES`` + 1 physical entries, and so has the carry cache of the splitter.
+     - Bench run ``spill``, residue-size simulation at 8 and 12
+     - pass
+   * - M1
+     - serious
+     - ``ENABLE`` cleared a slot's pending count while credit returns of its previous owner were still queued,
+       and their later transfer landed on the new connection. A connection enabled again on another slot lost
+       a credit and was marked ``NO_CREDIT``, and a second connection on the old slot gained a credit that its
+       peer never had.
+     - Every configuration step waits until ``rge_credit`` is idle, with its queue and skid empty, so every
+       return has been transferred and counted before ``ENABLE`` clears the count.
+     - Message model (``RETURN_DRAIN``), bench runs ``credits`` and ``config``
+     - pass
 
 The first review also recomputed these budgets and found that they close: the macro area, the outline and the
 15 bumps, the port pins on every edge, routing across the middle band, about 715 ps of logic per stage at SS, the
 SRAM read path, the S3 update (about 540 ps), the walker loop (about 360 ps) and a rotator (about 470 ps) each in
 a stage of its own, every port budget, the reassembly bound of 6 cycles, and 16 chains of about 625 flops. It also
 worked four back-to-back fragments of one connection through the state pipeline, each taking its predecessor's
-row by forwarding.
+row by forwarding. The size, outline, bump and chain figures have since been derived again from the synthesized
+block, and Specification gives them as they now stand.

@@ -28,7 +28,9 @@ low. The sequence is:
 
 The block enables no connection by itself after reset. Connections are enabled by configuration packets on
 connection 255 of ``rx_``, so the chip must route those packets from its control path into the RDMA receive
-engine's stream. Each instance can be reset alone, and a reset of one instance does not disturb the other.
+engine's stream. A configuration packet is executed only after every queued credit return has been taken on
+``cred_``, so the transmit side must keep taking returns while software enables or disables connections. Each
+instance can be reset alone, and a reset of one instance does not disturb the other.
 
 Test mode
 ---------
@@ -113,14 +115,15 @@ Supply
 ------
 
 The block is fed by its own bump array at 50 um pitch, alternating VDD and VSS in a checkerboard and landing on
-the block's M9 straps. The planned 240 um by 160 um die holds 5 by 3 bumps, 8 on one rail and 7 on the other.
+the block's M9 straps. The die is 275.616 um by 185.760 um and holds 6 by 4 bumps, 12 on each rail.
 M8 and M9 are used by the block's grid only, and the chip must not route signals over the block on them. The
 nominal supply is 0.7 V.
 
 The block's static drop is held within 3% per rail at 1.25 times the power of its power-virus workload, measured
 from its bumps to its cells. That is its own part of the chip's drop budget, and the drop of the package and the
-chip's bump feed adds to it. The power of the virus is estimated at 86 mW per instance, an estimate that rests on
-typical-only SRAM models and will be replaced by the sign-off power figure.
+chip's bump feed adds to it. The power of the virus is estimated at 86 mW per instance. The estimate rests on
+typical-only SRAM models and on the planned 10,000 flops, where synthesis gives 28,668, so its clock part is
+low. It will be replaced by the sign-off power figure.
 
 Posted buffers
 --------------
@@ -143,8 +146,8 @@ in Interface, section Throughput. For the chip they mean:
 * The queue manager keeps more than 86 buffers posted.
 * Software assigns the context slots so that connections that send many one-beat fragments alternate in slot
   bit 0, because one-beat fragments of different connections on slots of equal bit 0 run at one per two cycles.
-* No more than ``RESIDUE_ENTRIES`` (8) connections hold a partial line at one time, or each further spill costs
-  one cycle.
+* No more than ``RESIDUE_ENTRIES`` (4 by default) connections hold a partial line at one time, or each further
+  spill costs one cycle.
 
 Hand-off views
 --------------

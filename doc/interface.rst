@@ -412,9 +412,13 @@ Configuration
 A packet on connection 255 is a configuration packet. It holds 8-byte commands at packet offsets 0, 8, 16 and
 so on; trailing bytes that do not form a whole command are ignored. The block waits until all traffic accepted
 before the packet has passed the walker, then executes the commands in order, and answers each command but
-``NOP`` with one ``CONFIG`` descriptor. While a configuration beat waits or executes, ``rx_tready`` is low. Because
-``rx_tready`` is registered, one further beat may be transferred after a configuration beat; it is held and
-processed after the commands.
+``NOP`` with one ``CONFIG`` descriptor. While a configuration beat waits or executes, ``rx_tready`` is low.
+Because ``rx_tready`` is registered, one further beat may be transferred after a configuration beat; it is held
+and processed after the commands.
+
+``ENABLE`` and ``DISABLE`` wait until every queued credit return has been transferred on ``cred_``, so a return
+of a slot's previous owner never credits the connection that is given the slot. ``cred_ready`` held low therefore
+delays them.
 
 .. list-table::
    :header-rows: 1

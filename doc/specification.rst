@@ -12,9 +12,9 @@ chip carries two instances, one for each network port. What is seen at the ports
 Interface. This document describes how the block produces that behaviour and how it is built.
 
 The block is one flat level, ``rge``, with the top module ``rge``. It is built in ASAP7 and timed at 943 ps
-(1.06 GHz) at SS, 0.63 V and 100 C. It holds about 50,000 logic cells and 13 SRAM macros. One 256-bit beat per
-cycle is 271.5 Gb/s, and the block accepts a beat in every cycle under the conditions of Interface, section
-Throughput. The sustained workload must reach at least 268 Gb/s, 99% of that rate.
+(1.06 GHz) at SS, 0.63 V and 100 C. It has 13 SRAM macros and, after synthesis, 101,914 logic cells (see
+Size). One 256-bit beat per cycle is 271.5 Gb/s, and the block accepts a beat in every cycle under the
+conditions of Interface, section Throughput. The sustained workload must reach at least 268 Gb/s, 99% of that rate.
 
 Every stage after the port register advances in every cycle, and no unit can stall the unit before it.
 Backpressure acts only at the ports. Each unit that owns a buffer drives a registered room signal that is high
@@ -59,9 +59,9 @@ Units
    * - ``rge_splitter``
      - WRITE page splitter, page state, rotator B, carry cache, ``PAGE`` descriptors
    * - ``rge_postq``
-     - ``buf_`` port, buffer address check, posted buffer FIFO, two-entry prefetch
+     - ``buf_`` port, buffer address check, posted buffer FIFO, eight-frame prefetch
    * - ``rge_outq``
-     - Staging buffer, run records, descriptor queue, ``pay_`` and ``desc_`` outputs
+     - Staging buffer, descriptor queue, ``pay_`` and ``desc_`` outputs
    * - ``rge_config``
      - Configuration commands, registers and responses
    * - ``rge_ram_1p``, ``rge_ram_2p``
@@ -138,13 +138,13 @@ high, the memory sweep was over, no configuration packet was held and no configu
      - Line FIFO (12 lines)
    * - ``walker_room``
      - ``rge_walker``
-     - Context write buffer
+     - Context write buffer (14 entries) and its evict register
    * - ``splitter_room``
      - ``rge_splitter``
      - Descriptor queue of the splitter (8 entries)
    * - ``outq_room``
      - ``rge_outq``
-     - Staging buffer (256 lines), run records (96), descriptor FIFO (8) and queue (128)
+     - Staging buffer (128 lines), descriptor front FIFO (16) and queue (128)
    * - ``credit_room``
      - ``rge_credit``
      - Credit return queue (16 entries and a two-entry skid)
@@ -161,9 +161,10 @@ can make.
 A beat can give at most two lines. The last fragment of a message emits its tail line and caches nothing, so its
 last beat can give a whole line and the tail, and a spill can leave beside a beat of one line. The line FIFO
 drains one line in every cycle, so only a beat that pushes two lines raises its fill. Its room is therefore high
-while the fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is at
-most 12. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
-room register first reads low, which the count of S1 to S4 made a cycle earlier does not include.
+while the fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is
+below 12. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
+room register first reads low, which the count of S1 to S4 made a cycle earlier does not include. The compare is
+strict because that count can grow by one in the cycle before a low room takes effect.
 
 Because every fragment carries its 24-byte SMB Direct header, a message never gives more lines than it has
 beats, and the line FIFO drains on header beats. Spills are the exception. Each spill line takes one pop slot
@@ -196,8 +197,12 @@ from the depths in ``rge_pkg``:
 A line holds at most 32 consecutive bytes of one WRITE's data, because the next WRITE's data starts at least
 112 bytes after its header. It can therefore cross at most one page boundary and open at most two pages. The
 reserve is two buffers for each line, plus two for the takes that happen while ``post_room`` is still registered
-high: ``POST_RESERVE`` = 2 x 42 + 2 = 86. ``rge_postq`` compares the buffers it holds before the take of the
-cycle against 86, 87 or 88, for a take of 0, 1 or 2, which keeps ``post_take`` off its critical path.
+high, so ``POST_RESERVE`` = 2 x 42 + 2 = 86. ``rge_postq`` counts the frames in its RAM and its prefetch,
+including a read in flight, before the take of the cycle, and compares the count against 86, 87 or 88 for a take
+of 0, 1 or 2. This keeps ``post_take`` off its critical path.
+
+The reserve bounds the total number of buffers held. It does not bound how fast the prefetch is refilled, which
+is given under Posted buffers.
 
 Reassembly
 ----------
@@ -253,10 +258,13 @@ fragment's last beat. S4 writes the row at the end of cycle 4, so a header beat 
 state written back 4 cycles later, within the bound of 6 cycles.
 
 A fragment of the same connection may follow on the next beat, so S3 cannot trust the RAM. When a record is in
-S3, the RAM has missed the rows of the three records ahead of it: the record in S4 has not written yet, the record
-in S5 wrote after the read, and the record in S6 wrote on the read edge itself, for which the macro returns the
-old contents. S3 takes the newest of those three rows whose connection matches, and the RAM copy only when none
-matches. The choice is made in S2 and registered, so that S3 sees a one-hot select.
+S3, the RAM has missed the rows of the three records ahead of it. The record in S4 has not written yet, the record
+in S5 wrote one edge after the read, and the record in S6 wrote on the read's own edge, for which the macro
+returns the old contents. At the end of S2 the two older rows are merged with the RAM data into a base row, the
+newer of them winning, and a flag records whether the record then in S3 has the same connection. S3 therefore
+chooses only between the row of S4 and the base row. The RemainingDataLength compare for S3 is made in S2 against
+every value that the S4 row can take (updated, cleared or kept) and selected in S3, so that the late row choice
+does not sit in front of the compare.
 
 Configuration commands enter S1 as records of their own and use the same path. They are issued only while the
 pipeline is idle, so they never meet a fragment in the forwarding window.
@@ -267,9 +275,11 @@ Header checks and credits
 S3 checks a header beat in the order that Interface gives, with the forwarded row. Pending credit returns are
 added first. The unit shows the row's slot on ``pending_slot``, reads ``pending_count`` from ``rge_credit``, adds
 it to ``credits`` with saturation at 255, and pulses ``pending_take`` for every header of an enabled connection
-without an error mark, which clears that slot's counter. A fragment that passes decrements the credits and pushes
-one return (connection, slot and CreditsGranted) to the credit queue. A fragment with DataLength 0 does only the
-credit accounting and leaves the message state, the residue and the compound state as they were.
+without an error mark, which clears that slot's counter. The returns are added at the header even when a later
+check fails, and the row is written with the sum. A fragment that passes decrements the credits and pushes one
+return (connection, slot and CreditsGranted) to the credit queue. A fragment with DataLength 0 does only the
+credit accounting. It never starts, continues or ends a message, and leaves the message state, the residue and
+the compound state as they were.
 
 ``BAD_LENGTH`` is found at the fragment's last beat, which comes after the header's row write. Only header beats
 write the row, so the last beat of a multi-beat fragment has a free S4 slot, in which the error mark is written.
@@ -285,10 +295,14 @@ Credit queue
 
 ``rge_credit`` keeps the returns in a 16-entry flop queue and sends them on ``cred_`` through a two-entry skid,
 because ``cred_ready`` is registered at the port. A transferred return increments the pending counter of its slot
-(128 counters of 5 bits, saturating at 31). The slot is handed to a new connection only by ``ENABLE``, which also
-clears the counter and marks every return of that slot still in the queue as not counted, so that a return of the
-slot's previous owner never credits the new one. A clear wins over an increment in the same cycle, and a take in
-the same cycle as an increment keeps the increment.
+(128 counters of 5 bits, saturating at 31). A take in the same cycle as an increment keeps the increment.
+
+The slot is handed to a new connection only by ``ENABLE``, which clears the slot's counter. Every configuration
+step waits until ``rge_credit`` reports idle, which is when its queue, its skid and the return leaving S3 are all
+empty and every return has been transferred on ``cred_``. A queued return of the slot's previous owner can
+therefore never credit the new connection. Each queue entry also carries a counted flag, which ``ENABLE`` clears
+for its slot, and a clear wins over an increment in the same cycle. With the queue empty at ``ENABLE`` these
+never act.
 
 Rotator A and the residue cache
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,36 +347,123 @@ Walker
 ------
 
 The walker follows the compound chain of each message line by line. An SMB2 header starts on an 8-byte boundary,
-so it starts in lane 0, 8, 16 or 24. The walker keeps the distance to the next header, or to the end of the
-current WRITE's data, as a down-counter, and loads it from NextCommand. NextCommand lies at header bytes 20 to 23,
-so it is in the header's own line for a header in lane 0 or 8, and in the connection's next line for a header in
-lane 16 or 24. The WRITE fields reach header byte 96, so a header's fields can lie in its own line and up to three
-following lines of the connection, with lines of other connections in between. The walker keeps a field-pending
-flag for each such field, in its live state and in the context.
+so it starts in lane 0, 8, 16 or 24. The walker keeps the message offset of the current header in 8-byte units,
+and for a WRITE the message offset of the end of its data. NextCommand lies at header bytes 20 to 23, so it is in
+the header's own line for a header in lane 0 or 8, and in the connection's next line for a header in lane 16 or
+24. The WRITE fields reach header byte 96, so a header's fields can lie in its own line and up to three following
+lines of the connection, with lines of other connections in between. The walker finds each field by comparing
+the line number with the header's line and with the three lines before, and it takes only the bytes that are
+present in the line's mask.
 
-The next-header decision is a one-cycle loop. The captured NextCommand, added to the header position, decides
-whether the next header starts in the following line and in which lane. A compound command can be shorter than
-three lines, so the decision cannot be spread over more cycles. The four candidate lanes are computed in parallel
-and selected late.
+The next-header decision is a one-cycle loop. NextCommand, added to the header offset, gives the next header
+offset, which is taken at the end of the command (header byte 47) and decides in which line and lane the next
+header starts. A compound command can be shorter than three lines, so the decision cannot be spread over more
+cycles. Each 8-byte word of a line is decoded in the walker's first stage as every header word it could be, and
+the header lane selects among the four results late.
 
 The walker issues the ``CMD``, ``WRITE`` and ``ERROR`` descriptors as Interface gives them, up to two per line,
 and marks the lanes of each line that carry WRITE data. Its record to the splitter holds the descriptors, the
 WRITE-data mask, the file offset that lane 0 of the line would have (``file_base``), the WRITE's first and last
-flags, and the abort flag.
+flags, and the abort flag. Page boundaries and host lanes need only the offset within the 4 KiB page, so only
+bits 11 to 0 of the file position are carried, and ``file_base`` bits 63 to 12 are always zero.
+
+The walker has five stages, which give ``WALKER_DEPTH``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - lookup
+     - Line registered, field decode, context read issued for a line of a new slot
+   * - prepare
+     - Bounds of the chain and the WRITE, context of a new slot chosen from the RAM, the evict register or the
+       write buffer
+   * - update
+     - Header and WRITE fields captured, checks, new context written into the live register
+   * - finish
+     - Descriptors, WRITE-data lanes and ``file_base``
+   * - output
+     - Walk record registered for the splitter
 
 Live context and read-ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The context of a slot holds the chain's identifiers and the walker's state between fragments. The context of the
-connection that the walker is working on is live in flops. When a line of a new slot leaves the line FIFO, its
-context read is issued at once, and the data is used when the line reaches the walker's update stage. The read
-result is forwarded from the update stage, from the write buffer and from any write that reached the RAM after the
-read, compared by slot. A fragment that follows its predecessor on the next line therefore never reads a stale
-context. Consecutive lines of one slot skip the read and the write-back.
+slot that the walker is working on is live in flops. When a line of a new slot leaves the line FIFO, its context
+read is issued at once (read-ahead), and the context is loaded into the live register in the prepare stage. A
+slot that is still in the evict register or in the write buffer is taken from there without a read. The evict
+register is compared again in the prepare stage, because in the order X, Y, X the first X is evicted only when Y
+loads, one cycle after the second X has looked up. A fragment that follows its predecessor on the next line
+therefore never reads a stale context. Consecutive lines of one slot skip the read and the write-back.
 
-The context macros are single-port, so a read and a write of one macro in the same cycle collide. Reads win,
-because the walker never stalls, and write-backs wait in a write buffer with read forwarding. ``walker_room`` is
-low while the write buffer could not take a write-back for every slot change still in flight.
+The live context leaves through the evict register when another slot loads. The context macros are single-port,
+so a read and a write of one macro in the same cycle collide. Reads win, because the walker never stalls, and
+an evicted context that cannot be written at once waits in a write buffer of 14 entries. The buffer drains one
+entry a cycle into a macro that no read needs, picked a cycle ahead. An older entry of the same slot is dropped
+when a newer one enters. ``walker_room`` is high while the buffer entries, the evict register, the slot changes
+in the lookup and prepare stages, the slot change of the incoming line and a reserve of 10 add up to at most 14.
+The reserve is ``REASSEMBLY_DEPTH`` + 3 + 2 = 10 slot changes, one for each record in S1 to S5, one for each of
+the three late beats, and two more.
+
+Context row
+~~~~~~~~~~~
+
+Each slot has a 256-bit row in ``u_context_ram_0`` (even slots) or ``u_context_ram_1`` (odd) at row
+``slot[6:1]``. Only the volatile half of FileId goes to the host, so the persistent half is not stored. It is
+needed only for the all-ones test of a related WRITE, which is tracked as a flag while its bytes arrive. The
+volatile bytes are held back while every FileId byte so far is 0xFF, and are written as 0xFF once a byte that is
+not shows up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 63:0
+     - ``session_id``
+     - SessionId after replacement
+   * - 95:64
+     - ``tree_id``
+     - TreeId after replacement
+   * - 159:96
+     - ``file_id``
+     - Volatile half of FileId after replacement
+   * - 160
+     - ``active``
+     - A message is in progress
+   * - 161
+     - ``chain_done``
+     - The chain has ended, on NextCommand 0 or a chain error
+   * - 162
+     - ``have_write``
+     - A WRITE of this message passed its checks, for the related FileId rule
+   * - 164:163
+     - ``write_state``
+     - None, fields, check or data
+   * - 181:165
+     - ``header``
+     - Offset of the current header in 8-byte units, replaced by the next header's at header byte 47
+   * - 251:182
+     - ``work``
+     - Common work area. It holds the fields captured from the current header (Command, related flag, next
+       header offset and its checks), and from the end of a WRITE command until the end of its data the WRITE's
+       fields (header offset, DataOffset, data end, file page offset and flags)
+   * - 252
+     - ``capture_fresh``
+     - The next capture starts from the header offset
+   * - 253
+     - ``write_dead``
+     - A WRITE refused at the end of its command takes no fields
+   * - 255:254
+     -
+     - Spare, written 0
+
+The plan gave the walker 32 bits of state. That did not suffice, since the fields of an open WRITE alone take
+70 bits, so the state takes the 96 bits that the identifiers leave.
 
 Rate limit of the context RAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,9 +481,8 @@ Splitter
 
 The splitter receives the walker's records in stream order. For each WRITE it cuts the data at 4 KiB file page
 boundaries. A page opens when the WRITE's first data byte or a page boundary passes, and takes the next posted
-buffer from the two-entry prefetch of ``rge_postq``. A line can open two pages in one cycle (an 8-byte WRITE at
-page offset 0xFFD, for example), so ``post_take`` takes up to two buffers a cycle, and the reserve above
-guarantees that two are ready whenever a page opens.
+buffer from the prefetch of ``rge_postq``. A line can open two pages in one cycle (an 8-byte WRITE at page offset
+0xFFD, for example), so ``post_take`` takes up to two buffers a cycle from the first two prefetch entries.
 
 The splitter has four stages after the walker's record:
 
@@ -453,8 +553,9 @@ abort, and the page is closed. The walker's descriptors of a record are placed a
 that the same record causes. Every descriptor passes this one merge point in stream order. A record can carry
 four descriptors (two from the walker and two page closes) and two leave a cycle, so the rest wait in an
 8-entry queue. ``splitter_room`` is high only while at most two wait, which leaves room for six more from the
-records in flight. A compound command's descriptor therefore
-never overtakes the page descriptors of an earlier WRITE.
+records in flight. A compound command's descriptor therefore never overtakes the page descriptors of an earlier
+WRITE. The six entries rest on the rate that valid messages give, about one descriptor a line. A stream with four
+descriptors on every line would overflow the queue (see Open deviations).
 
 Output queues
 -------------
@@ -462,32 +563,39 @@ Output queues
 Staging
 ~~~~~~~
 
-``rge_outq`` stages host lines in a circular buffer of 256 lines (8 KiB) in the four macros ``u_stage_ram_0`` to
-``_3``. Line ``i`` is in macro ``i mod 4`` at row ``i / 4``, so the two host lines that can arrive in one cycle
-always go to different macros. The macros are single-port, and a write has priority over a read of the same
-macro, because writes cannot wait.
+``rge_outq`` stages host lines in a circular buffer of 128 lines (4 KiB) in the four macros ``u_stage_ram_0`` to
+``_3``. Each line takes one row in a pair of macros. Its data is in macro 0 or 2, and its host address, byte mask
+and a continuation flag are in macro 1 or 3 of the same pair at the same row. Line ``i`` is in pair ``i mod 2`` at
+row ``i / 2``, so the two host lines that can arrive in one cycle always go to different pairs, and a reader one
+line behind a single writer never meets it. The macros are single-port, and a write has priority over a read of
+the same pair, because writes cannot wait.
 
 The buffer is counted in lines, not in pages, so short fragments of many connections share it without rounding
-up to a bank. Each run of host lines that follow each other in one page, meeting at lane 31, is described by a
-record in flops (start address, length and the first and last lanes), so every staged line knows its
-``pay_tuser`` and ``pay_tkeep``. Up to 96 closed runs wait in a FIFO. A run closes at a cycle without new lines,
-and ``pay_tlast`` is set on its last line. The newest line of a run that can still grow is not read out until
-the next cycle shows whether it ends the run. The ``pay_`` output has a skid of four spare entries, because
-everything behind the output register sees ``pay_tready`` only through its registered copy.
+up to a bank. A line continues a burst when it is the next host line of the same page, the line before it ended
+at lane 31, it starts at lane 0, and it arrives in the same cycle as that line or the next. A cycle without lines
+ends the burst, so the reader never waits long for the line that decides ``pay_tlast``. The line read last waits
+in a register until the next line shows its continuation flag, or until the newest line is closed, and
+``pay_tlast`` is set on a line that the next one does not continue. The ``pay_`` output has a skid of five spare
+entries, and no more than five lines are read ahead of ``pay_``, because everything behind the output register
+sees ``pay_tready`` only through its registered copy.
+
+The requirements ask for two pages of staging. The first design held 256 lines with a FIFO of run records, which
+cost about 27,000 cells, so the staging now holds one page (see Open deviations).
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
 
-Descriptors enter an 8-entry flop FIFO that takes two a cycle, and then wait in a queue of 128 entries in
+Descriptors enter a 16-entry flop FIFO that takes two a cycle, and then wait in a queue of 128 entries in
 ``u_desc_ram_0`` (bits 63 to 0) and ``u_desc_ram_1`` (bits 127 to 64). A ``PAGE`` descriptor is stamped on entry
-with the number of host lines staged so far, its own cycle's lines included, and waits at the head of the queue
-until ``pay_`` has taken every line up to that stamp. The host therefore never sees a descriptor ahead of its
-data. Configuration responses enter the same queue while the splitter is idle, and a discarded posted buffer adds
-an ``ERROR`` descriptor with code 8 at the next free input slot.
+with the number of host lines staged so far, its own cycle's lines included, in bits 127 to 104, which are zero in
+every ``PAGE`` descriptor. It waits at the head of the queue until ``pay_`` has taken every line up to that stamp,
+and the stamp is cleared as it leaves. The host therefore never sees a descriptor ahead of its data. A skid of four
+entries feeds ``desc_``. Configuration responses enter the same FIFO while the splitter is idle, and a discarded
+posted buffer adds an ``ERROR`` descriptor with code 8 at the next free input slot.
 
 ``outq_room`` reserves room for the 42 records that can still arrive after it falls, counted as for
-``POST_RESERVE``. Each record hands over at most two host lines and two descriptors. The room is high while all
-of these hold:
+``POST_RESERVE``. Each record hands over at most two host lines and two descriptors. A staging line is free once
+it has been read. The room is high while all of these hold:
 
 .. list-table::
    :header-rows: 1
@@ -498,19 +606,17 @@ of these hold:
      - Size
    * - Staging lines
      - 2 x 42 + 2 = 86 lines
-     - 256 lines
-   * - Closed runs
-     - 86 runs
-     - 96 runs
+     - 128 lines
    * - Front FIFO
      - at most 2 held
-     - 8 entries
+     - 16 entries
    * - Front FIFO and queue together
      - 2 x 42 + 8 + 4 + 2 = 98 descriptors
-     - 136 entries
+     - 144 entries
 
 The descriptor reserve also covers the splitter's queue of 8, four configuration responses and two ``BAD_BUFFER``
-errors that can enter while the room register is still high.
+errors that can enter while the room register is still high. With 86 of the 128 lines reserved, ``outq_room``
+falls once more than 42 lines wait to be read.
 
 Posted buffers
 ~~~~~~~~~~~~~~
@@ -518,16 +624,24 @@ Posted buffers
 ``rge_postq`` registers ``buf_``, discards a buffer whose address bits 11 to 0 or 63 to 52 are not 0, and keeps
 the frames (address bits 51 to 12) in a FIFO of 256 in ``u_post_ram``. The macro is single-port. Prefetch reads
 win, so that the prefetch refills as fast as possible, and writes take the other cycles, with up to three
-accepted buffers waiting in flops. Two frames are prefetched into flops for the splitter. ``buf_tready`` is low
-while 258 buffers would be held.
+accepted buffers waiting in flops. ``buf_tready`` is low while 258 buffers would be held.
+
+Eight frames are prefetched into flops for the splitter, which takes them from the first two entries. A read is
+issued in every cycle in which the prefetch and the reads in flight hold fewer than eight frames, and a frame
+reaches the prefetch two cycles after its read. The prefetch therefore keeps up with one page opening in every
+cycle, and with up to five consecutive lines that each open two pages. A longer run of lines that each open two
+pages would empty it (see Open deviations).
 
 Configuration
 -------------
 
 ``rge_config`` captures a configuration beat and holds ``config_hold`` high, which keeps ``rx_tready`` low, until
 that beat's commands are done. It runs the commands one at a time and starts each step only after
-``rge_reassembly``, ``rge_walker`` and ``rge_splitter`` have reported idle in two consecutive cycles and a settle
-time has passed. The units therefore drain everything accepted before the packet first.
+``rge_reassembly``, ``rge_walker``, ``rge_splitter`` and ``rge_credit`` have reported idle in two consecutive
+cycles and a settle time of six cycles has passed. The units therefore drain everything accepted before the
+packet first, and every credit return is transferred on ``cred_`` before a command acts. This wait closes the
+race in which a queued return of a slot's previous owner credits the connection that ``ENABLE`` gives the slot
+to (see Protocol models).
 
 ``ENABLE`` sends an abort of the connection's message to the reassembly pipeline, waits for idle, then writes the
 new state row and drops the connection's residue entry, clears the context slot (the RAM row and any live or
@@ -568,10 +682,10 @@ Memories
      - Row ``slot[6:1]``, macro by ``slot[0]``
      - ``u_context_ram_0``, ``_1``
      - ``rge_walker``
-   * - Staging, 256 lines
+   * - Staging, 128 lines
      - ``fakeram7_64x256`` (1RW)
      - 4
-     - Line ``i`` in macro ``i mod 4``, row ``i / 4``
+     - Line ``i`` in pair ``i mod 2``, row ``i / 2``, data in macro 0 or 2, address, mask and flag in 1 or 3
      - ``u_stage_ram_0`` to ``_3``
      - ``rge_outq``
    * - Posted buffers
@@ -594,9 +708,7 @@ data is registered before any logic, because the macro models give 218 ps from c
 typical timing only (50 ps setup and hold), so sign-off derates them by 10%, and every result that rests on them
 is an estimate.
 
-The reassembly half of the state row is given above. The context row holds the SessionId, TreeId and FileId of
-the chain and 32 bits of walker state: the distance to the next header or to the end of the WRITE's data, the
-padding after that data, the field-pending flags and the chain flags. The page half holds the open page as given
+The reassembly half of the state row is given under Reassembly, the context row under Walker and the page half
 under Splitter.
 
 Field budgets
@@ -616,14 +728,14 @@ The widths of the stored fields rest on three bounds, each of which Interface en
      - 40-bit frames in ``u_post_ram`` and the page row, 47-bit ``pay_tuser``
    * - Messages of at most 1 MiB (the SMB Direct maximum fragmented size)
      - ``TOO_LONG``
-     - 21-bit ``length`` and ``expected`` (``MSG_W``), 16-bit line numbers (``LINE_W``), the walker's distance
-       counter
+     - 21-bit ``length`` and ``expected`` (``MSG_W``), 16-bit line numbers (``LINE_W``), the walker's 21-bit
+       data end and 17-bit header offset in 8-byte units
    * - At most 7 bytes of padding after a WRITE's data
      - ``BAD_WRITE``
-     - 3-bit padding in the walker state
+     - No padding count. The next header must lie at the data end rounded up to 8 bytes
 
-With these bounds the reassembly half needs 60 of its 64 bits and the page half 53. The context needs the 224
-bits of identifiers and 32 bits of walker state, exactly its 256.
+With these bounds the reassembly half needs 60 of its 64 bits and the page half 53. The context needs 160 bits of
+identifiers and 96 bits of walker state, exactly its 256.
 
 Clocks, reset and modes
 -----------------------
@@ -682,9 +794,16 @@ running ``clk``, which covers the two synchronizer stages and the reset edge wit
 
 Reset clears every register that holds control state: valid bits, pointers, counters, state machines, the
 residue cache and carry cache valid bits, the pending credit counters, the posted buffer count, the ``SCRATCH``,
-``ERRORS`` and ``DROPS`` registers, and the handshake outputs. Registers that hold only data have no reset. Clock
-gates are placed only on registers without reset, so every register that has a reset is clocked on every edge
-and always sees it.
+``ERRORS`` and ``DROPS`` registers, and the handshake outputs. Registers that hold only data have no reset.
+
+Clock gates
+~~~~~~~~~~~
+
+The RTL has no clock gates. Synthesis inserts them (the ``clockgate`` pass of yosys, with ``ICGx1_ASAP7_75t_R``)
+at registers that have an enable and no reset, one gate for each clock enable. Registers with a reset are never
+gated, so they are clocked on every edge and reset always reaches them. Synthesis gave 298 gates. The
+requirements ask for clock gates behind wrapper modules, and there is no ``rge_clock_gate`` wrapper in the RTL
+(see Open deviations).
 
 After reset the ingress runs a sweep of 128 cycles (``SWEEP_CYCLES``), in which every state RAM row and every
 context RAM row is written with zeros by its owner. ``rx_tready`` and ``buf_tready`` stay low until the sweep
@@ -700,10 +819,11 @@ Scan
 ~~~~
 
 Every flop is a scan flop (``SDFH`` cells) in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The
-chains are stitched after placement and balanced, so that no chain is more than 5% longer than the shortest. At
-the planned 10,000 flops a chain holds about 625, which takes 6.25 us to load at 100 MHz. The SRAM macros are not
-in the chains, and their output registers are. The test enable of every clock gate is driven by ``scan_en``, so
-every gate is open during shift.
+flops are replaced by scan flops after floorplanning, and the chains are to be stitched after placement and
+balanced, so that no chain is more than 5% longer than the shortest. Until then ``scan_out`` is tied to 0 in the
+RTL. With the 28,668 flops of synthesis a chain holds about 1,792, which takes 17.9 us to load at 100 MHz. The
+SRAM macros are not in the chains, and their output registers are. Synthesis ties the test enable of every clock
+gate low, and the scan stage connects it to ``scan_en``, so every gate is open during shift.
 
 Floorplan
 ---------
@@ -761,19 +881,19 @@ The macro area follows from the LEF sizes:
      - 13
      - 11,724.2
 
-The planned cell area is 9,000 um\ :sup:`2`, an estimate that trial synthesis will replace. It counts the 50,000
-logic cells at synthesis and leaves room for the about 10,000 hold and scan buffers that timing repair adds,
-most of them at the SRAM inputs, whose models need 50 ps of hold at every corner. Utilization counts cells and
-macros over the core, as the placer and sign-off do. At 56% the core is (11,724 + 9,000) / 0.56 = 37,000
-um\ :sup:`2`, and at 1.5:1 it is 236 um by 157 um. The die is planned at 240 um by 160 um. The outline is fixed at
-RTL freeze.
+Utilization counts cells and macros over the core, as the placer and sign-off do. The floorplan stage takes the
+cell area of the synthesized netlist, which was 15,840 um\ :sup:`2` for the placement run below, and sizes the
+core for 56%. The core is then (11,724 + 15,840) / 0.56 = 49,220 um\ :sup:`2`. At 1.5:1 on the 2.16 um row grid
+it is 271.296 um by 181.440 um (84 rows), and a margin of 2.16 um on every side gives a die of 275.616 um by
+185.760 um. The die ratio is 1.484, within 1.1% of 1.5. Placement adds scan flops, taps and repair buffers, and
+utilization after placement was 61.6%. The outline is fixed at RTL freeze.
 
 Macro rows
 ~~~~~~~~~~
 
 The macros stand flush with the north and south core edges, so the datapath runs through a middle band and no
-short rows form beside a macro. The 64x256 macros are 46.8 um high, which leaves a middle band of at least 157 -
-2 x 46.8 = 63.4 um.
+short rows form beside a macro. The 64x256 macros are 46.8 um high, which leaves a middle band of 181.44 -
+2 x 46.8 = 87.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -817,7 +937,7 @@ and 3 um for the 256x64 edge (139 pins).
      - 3 x 12 + 2 x 5 + 3 = 49
      - 182
 
-Both rows fit the 236 um core with more than 45 um to spare, and the region edges are cut at the macro edges.
+Both rows fit the 271.3 um core with more than 80 um to spare, and the region edges are cut at the macro edges.
 The floorplan check holds every macro legal and every channel at its width.
 
 Both rotators, the residue cache and the carry cache lie in the middle band between the macro rows, where
@@ -828,13 +948,14 @@ Power
 -----
 
 The grid is a mesh from the M1 rails to M9. M8 and M9 carry power only, and signals use M1 to M7. Bumps form an
-array at 50 um pitch over the block, alternating VDD and VSS in a checkerboard and landing on M9. The 240 um by
-160 um die holds 5 by 3 bumps, so one rail has 8 bumps and the other 7. Sign-off feeds each rail at the M9
-straps under its bumps.
+array at 50 um pitch over the block, alternating VDD and VSS in a checkerboard and landing on M9. The 275.6 um by
+185.8 um die holds 6 by 4 bumps, so each rail has 12. Sign-off feeds each rail at the M9 straps under its
+bumps.
 
 The static drop must stay within 3% per rail at 1.25 times the power virus' power. Drop scales with current, so
 the limit at the virus' own power is 2.4%, which is 16.8 mV of the nominal 0.7 V. The planned power of the virus is
-an estimate of 86 mW:
+an estimate of 86 mW, made for the planned 10,000 flops. The clock part will grow with the 28,668 flops that
+synthesis gives, and the estimate rests on the typical-only SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -850,8 +971,8 @@ an estimate of 86 mW:
    * - Total
      - 86
 
-That is 2.3 W/mm\ :sup:`2` over the core. The 7-bump rail carries 123 mA, about 18 mA per bump, and the sparse
-top layers take most of the drop. The budget is divided by layer group:
+That is 1.75 W/mm\ :sup:`2` over the core. Each rail carries 123 mA, about 10 mA per bump, and the sparse top
+layers take most of the drop. The budget is divided by layer group:
 
 .. list-table::
    :header-rows: 1
@@ -871,19 +992,57 @@ M8 and M9 therefore need wide, dense straps, and each bump is fed across its who
 crowded middle band cost routing tracks and help little, so repair of a hot spot starts at the top layers, with
 clock buffers moved out of the band only where setup allows.
 
-Size parameter
---------------
+Size
+----
 
-``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 8 by
+``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 4 by
 default, and values from 4 to 12 are accepted. The residue cache and the carry cache each have
-``RESIDUE_ENTRIES`` + 1 entries. The line FIFO (12 lines) and ``POST_RESERVE`` (86) do not depend on it.
+``RESIDUE_ENTRIES`` + 1 entries, and the carry cache takes its size from the same parameter. The line FIFO (12
+lines) and ``POST_RESERVE`` (86) do not depend on it. Of the accepted values, 4 comes nearest to the planned
+50,000 logic cells.
+
+Flow synthesis gives 101,914 logic cells (buffers and ties not counted) and 28,668 flops, about twice the
+plan, because the line-wide FIFOs, the residue and carry caches, the skids and the walker's write buffer are built
+from flops. The size check allows 100,050 logic cells, so the block fails it by 1.9%.
+
+Open deviations
+---------------
+
+The block deviates from its requirements or from its own rules in the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Deviation
+   * - Size
+     - 101,914 logic cells against the limit of 100,050
+   * - Staging
+     - One page (128 lines) of staging where the requirements ask for two. The 256-line design needed a FIFO of
+       run records that cost about 27,000 cells
+   * - Clock gates
+     - Inserted by synthesis, with no ``rge_clock_gate`` wrapper in the RTL
+   * - Scan
+     - Scan flops are in, but the 16 chains are not stitched and ``scan_out`` is tied to 0
+   * - Posted buffer prefetch
+     - Keeps up with one page opening a cycle, but not with more than five consecutive lines that each open two
+       pages
+   * - Splitter descriptor queue
+     - The reserve of six entries assumes about one descriptor a line. Four descriptors on every line would
+       overflow it
+   * - Walker write buffer
+     - The reserve of 10 does not count slot changes of lines already waiting in the line FIFO. No bench run
+       reaches an overflow
+   * - Timing
+     - Setup fails by 3.9 ps after placement (see Verification)
 
 Verification
 ------------
 
 The self-checking testbench checks every output against the reference model (``rge_model``), which is written
 from Interface. A run passes when its last line is ``BENCH PASS``. The bench has the twelve runs below, selected
-by ``+test``. No run has a recorded result yet.
+by ``+test``.
 
 .. list-table::
    :header-rows: 1
@@ -935,37 +1094,153 @@ by ``+test``. No run has a recorded result yet.
    * - ``context``
      - One-beat fragments on one connection, then on eight connections whose slots share bit 0.
 
-The bench does not override parameters, so a separate residue-size simulation (``make residue``) builds the
-block with ``RESIDUE_ENTRIES`` of 4 and of 12 and runs the ``spill`` and ``workload`` traffic on each. It has no
-recorded result yet.
+The bench does not override parameters, so it runs at the default ``RESIDUE_ENTRIES`` of 4. A separate
+residue-size simulation (``tests/run_residue.sh``, ``make residue``) builds the block with ``RESIDUE_ENTRIES`` of
+8 and of 12 and runs the ``spill`` traffic on each.
+
+Results
+~~~~~~~
+
+The bench results are from Verilator runs of the RTL with the eight-frame prefetch in ``rge_postq``. The flow
+results are from flow synthesis (``build/rge/reports/synth_cells.txt``) and from the flow through detailed
+placement with ideal clocks at SS, 5% OCV and 28 ps of setup uncertainty. That placement run used the netlist
+synthesized before the eight-frame prefetch was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 34 14
+
+   * - Check
+     - Run
+     - Figure
+     - Result
+   * - Twelve bench runs at their default seeds
+     - bench on the RTL
+     - 12 of 12 pass
+     - pass
+   * - Twelve bench runs at seeds 1 to 100
+     - bench on the RTL
+     - 1,104 seeded runs pass
+     - pass
+   * - Receive rate
+     - bench ``workload``
+     - ``FIGURE rx_gbps`` 271.47, at least 268 required
+     - pass
+   * - Residue size
+     - ``tests/run_residue.sh``
+     - ``RESIDUE_ENTRIES`` 8 and 12 pass
+     - pass
+   * - Sign-off bench check
+     - ``signoff --only bench``
+     - 16 of 16 items pass
+     - pass
+   * - Sign-off mutants check
+     - ``signoff --only mutants``
+     - 24 of 30 and 13 of 20 killed, 26 and 14 required
+     - failed in the last run
+   * - Message model
+     - ``make model``
+     - 777,771 states, 39 s
+     - pass
+   * - Pipeline model
+     - ``make model``
+     - 48.5 million states, about 3 minutes
+     - pass
+   * - Logic cells
+     - flow synthesis
+     - 101,914 (28,668 flops), at most 100,050
+     - fail
+   * - Setup timing
+     - flow through placement
+     - WNS -3.9 ps, TNS -28.8 ps
+     - fail
+   * - Utilization
+     - flow floorplan and placement
+     - 56% at the floorplan, 61.6% after placement
+     - pass
+   * - SLVT share
+     - flow through placement
+     - 3.9% of cells, at most 25%
+     - pass
+   * - Outline
+     - flow floorplan
+     - die 275.616 x 185.760 um, 1.5:1 within 1.1%
+     - pass
+
+The bench is being extended for the mutants that survived. After placement 16 endpoints fail setup, in
+``rge_outq`` (the staging write and ``outq_room``), ``rge_config`` (the ``DROPS`` counter), ``rge_credit`` (the
+pending counters) and ``rge_walker``, with no clock tree built yet.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
 Reassembly order and credits are a main job of the block, so two Murphi models are checked with ``make model``
-(rumur, with its C compiled at ``-O2 -mcx16``), outside CI. Both check ownership, data, order and deadlock at
-the smallest size at which requests collide.
+(rumur), outside CI. ``make model-faults`` builds each model with one switch flipped and passes only when both
+variants end in a counterexample. The models are described in detail in ``model/murphi/README.rst``.
 
-The message model covers fragments, credits, credit returns and configuration packets, and treats a message that
-a state does not expect as an error. It uses two connections on two slots, with limits of two for the credit
-count, the message length and the credit queue, so that every check has a value on each side of its limit.
-Setting ``RETURN_DRAIN`` to false lets a credit return of a slot's previous owner reach the new owner after an
-``ENABLE``, the race that the not-counted flag of the credit queue closes.
+The message model covers fragments, credits, credit returns and configuration packets for two connections on
+two slots, with limits of two for the credit count, the message length and the credit queue, so that every check
+has a value on each side of its limit. Fragments are processed whole in stream order. It leaves out the pipeline
+timing, CreditsGranted, the descriptors, the page buffers and the walker. It checks that a well-formed fragment
+is never marked and a malformed one always is, that bytes are delivered at their message offset in order and
+exactly once, that the credits of a live connection plus its slot's pending count match the peer's, and that the
+credit loop can always drain.
 
 The pipeline model steps S1 to S5 cycle by cycle with the state RAM's read-during-write behaviour, the forwarding
-sources, the residue cache and its spill as tables, the line FIFO, and the context read-modify-write with its
-write buffer, with only the stalls and bypasses stated here. It uses three connections, lines of four lanes with
-a two-lane header, so that a one-beat fragment can complete a line and leave a tail, and two residue entries.
-Setting ``SAME_EDGE_FORWARD`` to false drops the S3 forward from the write on the read's own edge.
+sources, the residue cache and its spill, the line FIFO, and the context read-ahead with its write buffer. It uses
+three connections, lines of four lanes with a two-lane header, so that a one-beat fragment can complete a line and
+leave a tail, and two residue entries. Each connection sends one fixed cycle of nine fragments, and only the
+choice of connection and cycle is free. It leaves out other fragment orders, header beats without payload, errors,
+credits, configuration and context clears, and its admission never fills S1 to S5 or more than two write buffer
+entries.
 
-The results of both models, what each leaves out, and each counterexample with the bench case that it became are
-recorded here once the models have been run. No result is recorded yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 777,771
+     - 39 s
+     - pass
+   * - Pipeline model
+     - 48,509,873
+     - about 3 minutes
+     - pass
+   * - Message model, ``RETURN_DRAIN`` false
+     - under 1,500
+     - under 1 s
+     - counterexample
+   * - Pipeline model, ``SAME_EDGE_FORWARD`` false
+     - under 1,500
+     - under 1 s
+     - counterexample
+
+With ``RETURN_DRAIN`` false, ``ENABLE`` clears the slot's pending count while returns of the earlier connection
+are still queued, and their later transfer lands on the new connection. A connection re-enabled on another slot
+then loses a credit and is marked ``NO_CREDIT``, one re-enabled on the same slot with 255 credits reaches 256,
+and a second connection on the old slot gains a credit that its peer never had. The wait of every configuration
+step for an idle ``rge_credit`` closes this. With ``SAME_EDGE_FORWARD`` false, S3 misses the write made on its
+read's own edge and places a fragment at a stale offset.
+
+The models forced these decisions, each of which is part of the design above:
+
+* A fragment with DataLength 0 never starts, continues or ends a message.
+* Pending credit returns are added at the header even when a later check fails.
+* ``ENABLE`` waits until every queued credit return has been transferred.
+* S3 forwards from S4, from the write one edge before its read and from the write on the read's own edge.
+* The residue cache keeps one entry free by spilling the oldest entry whose connection is not in S1 to S3, a
+  waiting spill line is searched like an entry, and the tail of a message always leaves.
+* The walker's context read is forwarded from a write that reached the RAM after the read.
 
 Project checks
 ~~~~~~~~~~~~~~
 
 Sign-off checks the bench on the RTL and the netlists, coverage, mutants, equivalence, timing, the layout, power
-and static drop. The project's own scripts cover the rest. All are planned and none has run yet.
+and static drop. The project's own scripts cover the rest.
 
 .. list-table::
    :header-rows: 1
@@ -977,16 +1252,16 @@ and static drop. The project's own scripts cover the rest. All are planned and n
      - A pattern shifted through every chain of the final netlist at ``scan_clk`` comes out unchanged after
        exactly the chain's length
    * - Reset simulation
-     - A four-state Icarus run of the RTL and of the synthesized netlist, from all unknown and with ``rst_n`` low
-       for 8 cycles, leaves no control output (``rx_tready``, ``buf_tready``, ``pay_tvalid``, ``desc_tvalid``,
-       ``cred_valid``) unknown after reset
+     - A four-state Icarus run of the synthesized netlist, from all unknown and with ``rst_n`` low for 8 cycles,
+       leaves no control output (``rx_tready``, ``buf_tready``, ``pay_tvalid``, ``desc_tvalid``,
+       ``cred_valid``) unknown after reset. Icarus cannot elaborate the walker's RTL, so the RTL is not run
    * - Floorplan check
      - Utilization, keep-outs, pin sides, macro legality and orientation, channel widths, routing layers
    * - Target check
      - 16 chains balanced within 5%, SLVT at most 25% of cells, the 1.5:1 outline, and the reassembly write-back
        within 6 cycles of the header beat
 
-CI runs sign-off's lock, design and bench checks on every landing, with mutants from the first landing whose
-bench passes and coverage from RTL freeze on. It also runs the residue-size simulation, the flow through global
-placement, sign-off's early constraint check on the placed database in both modes, and the floorplan check. The
-full build to GDS and the whole sign-off run outside CI.
+The scan shift simulation needs the stitched netlist and has not run. CI runs sign-off's lock, design, bench and
+mutants checks on every landing, the residue-size simulation, the reset simulation, the flow through detailed
+placement, sign-off's early constraint check on the placed database in both modes, and the floorplan check.
+Coverage is checked from RTL freeze on. The full build to GDS and the whole sign-off run outside CI.

@@ -55,7 +55,8 @@ module rge_bench #(
     MIX_VIRUS,
     MIX_TRAFFIC,
     MIX_SPILL,
-    MIX_ONE_BEAT
+    MIX_ONE_BEAT,
+    MIX_CHAIN_BEAT
   } mix_mode;
 
   rge_reference model;
@@ -108,6 +109,12 @@ module rge_bench #(
   int      rx_stalled;
   int      output_quiet;
 
+  // the bench follows the clock the block runs on
+  logic    tick;
+  bit      scan_running;
+
+  assign tick = test_mode ? scan_clk : clk;
+
   function automatic void fail(string reason);
     if (failure == "")
       failure = reason;
@@ -127,7 +134,7 @@ module rge_bench #(
   end
 
   // receive stream driver
-  always @(posedge clk or posedge in_reset) begin
+  always @(posedge tick or posedge in_reset) begin
     if (in_reset) begin
       rx_tvalid <= 0;
     end else begin
@@ -154,7 +161,7 @@ module rge_bench #(
     return {12'h000, frame, 12'h000};
   endfunction
 
-  always @(posedge clk or posedge in_reset) begin
+  always @(posedge tick or posedge in_reset) begin
     if (in_reset) begin
       buf_tvalid <= 0;
     end else begin
@@ -174,7 +181,7 @@ module rge_bench #(
   end
 
   // output readiness
-  always @(posedge clk or posedge in_reset) begin
+  always @(posedge tick or posedge in_reset) begin
     if (in_reset) begin
       pay_tready <= 0;
       desc_tready <= 0;
@@ -208,7 +215,7 @@ module rge_bench #(
   end
 
   // transfers and protocol
-  always @(posedge clk) begin
+  always @(posedge tick) begin
     cycle++;
     if (!in_reset && board != null) begin
       if ($isunknown({rx_tready, buf_tready, pay_tvalid, desc_tvalid, cred_valid}))
@@ -239,8 +246,11 @@ module rge_bench #(
       end
 
       board.pump();
-      if (cred_valid && cred_ready)
+      if (cred_valid && cred_ready) begin
+        if (trace)
+          $display("%0d: credit %h", cycle, cred_data);
         board.credit(cred_data, cycle);
+      end
       if (buf_tvalid && buf_tready)
         board.post(buf_tdata);
       if (pay_tvalid && pay_tready) begin
@@ -284,7 +294,7 @@ module rge_bench #(
   end
 
   // verdict
-  always @(negedge clk) begin
+  always @(negedge tick) begin
     if (board != null) begin
       if (failure == "" && board.failure != "")
         failure = board.failure;
@@ -303,7 +313,7 @@ module rge_bench #(
   // sequencing helpers
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge tick);
   endtask
 
   task automatic apply_reset(int length);
@@ -320,7 +330,7 @@ module rge_bench #(
     cred_waiting = 0;
     model.reset();
     board.clear();
-    repeat (length) @(posedge clk);
+    repeat (length) @(posedge tick);
     #(period_ns * $urandom_range(10, 90) / 100.0);
     rst_n = 1;
     in_reset = 0;
@@ -331,7 +341,7 @@ module rge_bench #(
   task automatic wait_ready(int limit = 1000);
     int count = 0;
     while (rx_tready !== 1'b1) begin
-      @(posedge clk);
+      @(posedge tick);
       if (++count > limit) begin
         fail("rx_tready never rose after reset");
         return;
@@ -363,23 +373,23 @@ module rge_bench #(
 
   task automatic pace(int depth);
     while (rx_queue.size() > depth && !stop_traffic)
-      @(posedge clk);
+      @(posedge tick);
   endtask
 
   task automatic drain(int limit = 100000);
     int count = 0;
     while (rx_queue.size() > 0 && count < limit) begin
-      @(posedge clk);
+      @(posedge tick);
       count++;
     end
   endtask
 
   task automatic settle(int limit = 3000);
     drain();
-    @(posedge clk);
+    @(posedge tick);
     output_quiet = 0;
     while (!board.idle()) begin
-      @(posedge clk);
+      @(posedge tick);
       if (output_quiet > limit) begin
         fail($sformatf("no output for %0d cycles while waiting: %s", limit, board.waiting()));
         return;
@@ -391,7 +401,7 @@ module rge_bench #(
     settle();
     wait_cycles(200);
     board.final_check();
-    @(negedge clk);
+    @(negedge tick);
     #0.01;
     $display("%s: %0d cycles, %0d beats in, %0d payload beats, %0d descriptors, %0d pages checked, %0d credits",
              test_name, cycle, accepted_beats, board.payload_beats, board.descriptors_seen, board.pages_checked,
@@ -482,6 +492,7 @@ module rge_bench #(
       MIX_VIRUS: return write_message($urandom_range(2200, 2800), odd_offset());
       MIX_SPILL: return write_message($urandom_range(1200, 2400), odd_offset());
       MIX_ONE_BEAT: return write_message($urandom_range(500, 900), odd_offset());
+      MIX_CHAIN_BEAT: return random_message($urandom_range(2, 4), 1, 500, 60);
       default: return random_message($urandom_range(1, 4), 1, 9000, 50);
     endcase
   endfunction
@@ -493,7 +504,7 @@ module rge_bench #(
         data_offset = random_offset();
         return source.next(source.pick(160, 1400, data_offset), data_offset);
       end
-      MIX_VIRUS, MIX_ONE_BEAT: begin
+      MIX_VIRUS, MIX_ONE_BEAT, MIX_CHAIN_BEAT: begin
         if (closing)
           return source.next(1400);
         return source.next($urandom_range(1, 8));
@@ -724,6 +735,7 @@ module rge_bench #(
   task automatic test_credits();
     smb_message message;
     fragment_source source;
+    bit [63:0] words[$];
     bring_up();
     configure('{enable_word(1, 1, 3), enable_word(2, 2, 10), enable_word(3, 3, 255), enable_word(4, 4, 2),
                 enable_word(5, 5, 1), enable_word(6, 6, 0)});
@@ -788,6 +800,29 @@ module rge_bench #(
     send_whole(4, write_message(5000, odd_offset()));
     send_whole(6, small_message());
     settle();
+
+    // returns taken on slots across the table
+    words.delete();
+    for (int k = 0; k < 16; k++)
+      words.push_back(enable_word(100 + k, 8 * k + k % 8, 10));
+    configure(words);
+    settle();
+    for (int k = 0; k < 16; k++) begin
+      for (int i = 0; i < 60; i++) begin
+        send(keepalive(100 + k));
+        wait_cycles($urandom_range(3, 5));
+      end
+      settle();
+      wait_cycles(16);
+      cred_hold = 1;
+      for (int i = 0; i < 10; i++)
+        send(keepalive(100 + k));
+      drain();
+      wait_cycles(50);
+      cred_hold = 0;
+      settle();
+      wait_cycles(16);
+    end
     configure('{read_word(REG_ERRORS), read_word(REG_DROPS)});
     finish_run();
   endtask
@@ -996,6 +1031,28 @@ module rge_bench #(
     send_whole(77, small_message());
     settle();
 
+    // ENABLE and DISABLE while neighbouring connections hold a page open
+    for (int group = 0; group < 2; group++) begin
+      bit [7:0] center = group ? 8'd213 : 8'd42;
+      fragment_source neighbours[$];
+      bit [63:0] words[$];
+      for (int b = 0; b < 8; b++)
+        words.push_back(enable_word(center ^ (8'd1 << b), 40 + 8 * group + b, 100));
+      configure(words);
+      for (int b = 0; b < 8; b++) begin
+        fragment_source neighbour = source_for(center ^ (8'd1 << b), write_message(6000, low_offset()));
+        send(neighbour.next(900 + $urandom_range(200)));
+        neighbours.push_back(neighbour);
+      end
+      configure('{enable_word(center, 60 + group, 100)});
+      foreach (neighbours[b])
+        send(neighbours[b].next(1200 + $urandom_range(200)));
+      configure('{disable_word(center)});
+      foreach (neighbours[b])
+        send(neighbours[b].next(6000));
+      settle();
+    end
+
     // registers and refused commands
     configure('{read_word(REG_ID), write_word(REG_SCRATCH, 32'hA5A5_1234), read_word(REG_SCRATCH),
                 write_word(REG_ID, 32'h1), write_word(REG_ERRORS, 32'h2), write_word(REG_DROPS, 32'h3),
@@ -1073,6 +1130,32 @@ module rge_bench #(
     send_pieces(36, message, 100, 700);
     settle();
 
+    // an all-ones FileId prefix cut at every lane and byte
+    y = source_for(34, write_message(4000, odd_offset()));
+    send(y.next(112));
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int ones = 1; ones < 8; ones++) begin
+        for (int form = 0; form < 2; form++) begin
+          bit [63:0] volatile_id = random64();
+          longint header;
+          for (int j = 0; j < ones; j++)
+            volatile_id[8*j +: 8] = 8'hFF;
+          volatile_id[8*ones +: 8] = 8'($urandom_range(254));
+          message = new();
+          message.write(256 + 8 * ((lane + 3) % 4), odd_offset());
+          message.align();
+          header = message.length();
+          message.write(300, odd_offset(), 1, {volatile_id, 64'hFFFF_FFFF_FFFF_FFFF});
+          x = new(35, message);
+          send(x.next(header + 88 - 8 * form + $urandom_range(ones + 8 * form)));
+          send(y.next(8));
+          send(x.next(message.length()));
+        end
+      end
+    end
+    send(y.next(4000));
+    settle();
+
     // 64 KiB in 1,364-byte fragments on one connection
     message = write_message(65536, odd_offset());
     x = new(37, message);
@@ -1136,6 +1219,38 @@ module rge_bench #(
     mix(connections, cycle + 1200, MIX_TRAFFIC, 0);
     settle();
 
+    // capture mode runs on scan_clk
+    in_reset = 1;
+    rst_n = 0;
+    test_mode = 1;
+    scan_en = 0;
+    scan_running = 1;
+    fork
+      while (scan_running) begin
+        #5 scan_clk = 1;
+        #5 scan_clk = 0;
+      end
+    join_none
+    rx_queue.delete();
+    buffer_queue.delete();
+    model.reset();
+    board.clear();
+    pay_waiting = 0;
+    desc_waiting = 0;
+    cred_waiting = 0;
+    repeat (8) @(posedge tick);
+    #3;
+    rst_n = 1;
+    in_reset = 0;
+    ready_seen = 0;
+    first_transfer_cycle = -1;
+    wait_ready();
+    enable_range(0, 6);
+    mix(connections, cycle + 800, MIX_TRAFFIC, 0);
+    settle();
+    scan_running = 0;
+    #10;
+
     // leave test mode under reset
     in_reset = 1;
     test_mode = 1;
@@ -1159,7 +1274,7 @@ module rge_bench #(
     pay_waiting = 0;
     desc_waiting = 0;
     cred_waiting = 0;
-    repeat (8) @(posedge clk);
+    repeat (8) @(posedge tick);
     #(period_ns * 0.4);
     rst_n = 1;
     in_reset = 0;
@@ -1175,13 +1290,13 @@ module rge_bench #(
     bit [63:0] words[$];
     apply_reset(length);
     while (mixers_running > 0)
-      @(posedge clk);
+      @(posedge tick);
     stop_traffic = 0;
     foreach (connections[i])
       words.push_back(enable_word(connections[i], i, 255));
     configure(words);
     wait_ready();
-    @(posedge clk);
+    @(posedge tick);
     if (first_transfer_cycle != first_ready_cycle)
       fail($sformatf("first beat after reset taken at cycle %0d, rx_tready rose at %0d", first_transfer_cycle,
                      first_ready_cycle));
@@ -1190,6 +1305,9 @@ module rge_bench #(
 
   task automatic test_context();
     int connections[$];
+    int even[$];
+    int odd[$];
+    bit [63:0] words[$];
     bring_up();
     enable_range(40, 8, 2);
     configure('{enable_word(50, 9, 255)});
@@ -1200,6 +1318,22 @@ module rge_bench #(
       connections.push_back(c);
     connections.delete(0);
     mix(connections, cycle + 1800, MIX_ONE_BEAT, 1, 16);
+
+    // slots spread over both macros, compound messages
+    for (int k = 0; k < 16; k++) begin
+      words.push_back(enable_word(60 + k, 18 * (k % 8) + k / 8, 255));
+      if (k < 8)
+        even.push_back(60 + k);
+      else
+        odd.push_back(60 + k);
+    end
+    configure(words);
+    mix(even, cycle + 1200, MIX_CHAIN_BEAT, 1, 16);
+    mix(odd, cycle + 1200, MIX_CHAIN_BEAT, 1, 16);
+    connections = {even, odd};
+    mix(connections, cycle + 1500, MIX_CHAIN_BEAT, 1, 16);
+    connections.shuffle();
+    mix(connections, cycle + 1500, MIX_CHAIN_BEAT, 0, 16);
     finish_run();
   endtask
 
@@ -1314,6 +1448,7 @@ module rge_bench #(
     in_reset = 1;
     rst_n = 0;
     scan_clk = 0;
+    scan_running = 0;
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
