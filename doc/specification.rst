@@ -1035,7 +1035,7 @@ The block deviates from its requirements or from its own rules in the points bel
      - The reserve of 10 does not count slot changes of lines already waiting in the line FIFO. No bench run
        reaches an overflow
    * - Timing
-     - Setup fails by 3.9 ps after placement (see Verification)
+     - Setup fails by 24.4 ps after placement (see Verification)
 
 Verification
 ------------
@@ -1137,7 +1137,7 @@ synthesized before the eight-frame prefetch was added.
    * - Sign-off mutants check
      - ``signoff --only mutants``
      - 24 of 30 and 13 of 20 killed, 26 and 14 required
-     - failed in the last run
+     - pass (commit e4b8331 bench)
    * - Message model
      - ``make model``
      - 777,771 states, 39 s
@@ -1152,24 +1152,27 @@ synthesized before the eight-frame prefetch was added.
      - fail
    * - Setup timing
      - flow through placement
-     - WNS -3.9 ps, TNS -28.8 ps
-     - fail
+     - WNS -24.4 ps, TNS -87.3 ps (commit 717e6a5, clean checkout)
+     - fail, within the -47 ps allowed before the clock tree
    * - Utilization
      - flow floorplan and placement
-     - 56% at the floorplan, 61.6% after placement
+     - 55.8% at the floorplan, 61.2% after placement (commit 717e6a5)
      - pass
    * - SLVT share
      - flow through placement
-     - 3.9% of cells, at most 25%
+     - 4.0% of cells, at most 25% (commit 717e6a5)
      - pass
    * - Outline
      - flow floorplan
-     - die 275.616 x 185.760 um, 1.5:1 within 1.1%
+     - die 277.776 x 185.760 um, core aspect 1.495 (commit 717e6a5)
      - pass
 
-The bench is being extended for the mutants that survived. After placement 16 endpoints fail setup, in
-``rge_outq`` (the staging write and ``outq_room``), ``rge_config`` (the ``DROPS`` counter), ``rge_credit`` (the
-pending counters) and ``rge_walker``, with no clock tree built yet.
+The mutants check first failed at 24 of 30 and 13 of 20; the bench was then extended (test mode on
+``scan_clk``, replenishment across all slots, reconfiguration next to open WRITEs, one-beat compound fragments
+on slots across the range) and the check passed. Three survivors in the reset value of the pending credit
+counters cannot be observed at the ports, because ENABLE clears a slot's counter before it is ever read.
+After placement of commit 717e6a5, 26 endpoints fail setup, in ``rge_walker`` (write-buffer select into the
+loaded context, -24.4 ps) and ``rge_splitter`` (carry cache merge, -2.7 ps), with no clock tree built yet.
 
 Protocol models
 ~~~~~~~~~~~~~~~
