@@ -43,6 +43,7 @@ $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
 	cp $< $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
