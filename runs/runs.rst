@@ -58,12 +58,6 @@ and scan stages and the check on the result. The check failed, as it must::
 
    floorplan check: 1 failures
    the floorplan check failed on the narrowed channel, as it must
-   * - Full netlist, run 4 (timing-driven placement only)
-     - placement
-     - -4.2
-     - -7.0
-     - not run
-     - 0 (trial global route)
-     - not run
-     - 18,315 cells placed, 11,724 macros
-     - place_routability.rst
+
+The first placements and the routability-driven trial are recorded in ``place_first.rst`` and
+``place_routability.rst``.
