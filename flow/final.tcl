@@ -12,6 +12,9 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner $flow_corners {
+  read_spef -corner $corner $build/final.spef
+}
+foreach corner $flow_corners {
   puts "corner $corner"
   report_worst_slack -max -corner $corner
   report_worst_slack -min -corner $corner

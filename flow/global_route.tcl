@@ -5,11 +5,13 @@ open_database $build/4_2_cts.odb
 
 set block [ord::get_db_block]
 
-# Clock nets run on M4 to M7, and the tree's trunk gets twice the width and spacing on M5 to M7. With
-# M5 as the lowest clock layer, the 6,682 clock nets (the cloned gates' branches among them) left
-# overflow after 44 rounds of the router.
+# Clock nets run on M4 to M7, and the tree's trunk gets twice the spacing on M5 to M7. With M5 as the
+# lowest clock layer, the 6,682 clock nets (the cloned gates' branches among them) left overflow after
+# 44 rounds of the router. The rule doubles spacing only: twice the width (0.048 um on M5, 0.064 um on
+# M6 and M7) is not in those layers' width tables, and the first detailed route with it left 2,002
+# rect-only and 1,237 short violations on M5.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-create_ndr -name clock_double -spacing {M5:M7 *2} -width {M5:M7 *2}
+create_ndr -name clock_double -spacing {M5:M7 *2}
 set trunk 0
 foreach net [sta::find_all_clk_nets] {
   set sinks 0
@@ -25,8 +27,13 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "clock trunk nets with the double rule: $trunk"
 
-# With 25% held back, usage was 41% and two overflows on M4 never cleared in 100 rounds, so 12% is held back.
+# With 25% held back on every layer, two overflows on M4 at u_stage_ram_0's pin edge never cleared in
+# 100 rounds, so M4 and above hold back 12%. The first detailed route at 12% everywhere left most of its
+# violations on M2 and M3 (end-of-line keep-out, shorts), where global routing had used 50% and 55%:
+# those two layers hold back more.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
@@ -38,6 +45,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 30 -format end
+report_checks -path_delay min -group_path_count 30 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 global_connect
