@@ -9,6 +9,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # timing on the platform's extraction rules
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner $flow_corners {
@@ -16,9 +17,10 @@ foreach corner $flow_corners {
 }
 foreach corner $flow_corners {
   puts "corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-  report_tns -corner $corner
+  report_checks -path_delay max -scenes $corner -format slack_only
+  report_checks -path_delay min -scenes $corner -format slack_only
 }
+report_tns -max
+report_tns -min
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

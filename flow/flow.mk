@@ -34,7 +34,7 @@ define openroad_stage
 endef
 
 .PHONY: flow_force synth floorplan grid scan global-place repair place place-report check-floorplan \
-  check-floorplan-narrowed stitch cts global-route route final gds layout
+  check-floorplan-narrowed stitch cts global-route route eco final gds layout
 flow_force:
 
 # synthesis
@@ -130,6 +130,18 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/detail_route.sha256
 	$(call openroad_stage,flow/detail_route.tcl,$@)
 
 route: $(FLOW_BUILD)/5_2_route.odb
+
+# Timing repair on the routed database. It is not yet in the chain to the final database, which
+# is still written from the detailed route.
+$(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route.odb flow/route_extract.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
+	$(call openroad_stage,flow/route_extract.tcl,$@)
+
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sha256
+	$(call openroad_stage,flow/eco.tcl,$@)
+
+eco: $(FLOW_BUILD)/5_3_eco.odb
 
 # final database, DEF, netlist and extracted timing
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_COMMON)))

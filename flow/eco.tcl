@@ -1,0 +1,130 @@
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+open_database $build/5_2_route.odb
+
+set block [ord::get_db_block]
+
+# The global router's routes, rebuilt from the wires, miss pins (RSZ-0074), so they are cleared.
+# Its callbacks crash on the first disconnected pin unless it is queried once after that. The nets
+# that the repairs change take the placement estimate, and every other net keeps the extracted
+# parasitics.
+grt::clear_route_guides
+puts "global routes after clearing: [grt::have_routes]"
+estimate_parasitics -placement
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/5_2_route.spef
+}
+
+proc report_slack {label} {
+  global flow_corners
+  puts "slack $label"
+  foreach corner $flow_corners {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns -max
+  report_tns -min
+}
+
+report_slack "before the ECO"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# placement and connections before the repairs
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_signature $net]
+  }
+}
+
+# repairs on the extracted wires
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Every net with a new, moved or resized pin loses its wires, so that the router takes it again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $connected $name] || [dict get $connected $name] ne [net_signature $net])} {
+    dict set touched $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
+
+# The global router takes only the nets without wires, with the settings of the global routing stage.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+global_route -congestion_iterations 100 -verbose
+
+# fill and the router again
+set fillers {}
+foreach vt $threshold_voltages {
+  set tag [vt_tag $vt]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# The ECO shares the machine with a sign-off run, so the router takes ten threads.
+set_thread_count 10
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+check_supplies
+write_db $build/5_3_eco.odb
+
+# timing on the new wires, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_slack "after the ECO"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,9 @@
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+open_database $build/5_2_route.odb
+
+# Extraction drops the router's patches, so it runs in a session of its own and the ECO reads its SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_route.spef
