@@ -1,5 +1,7 @@
 include = ["signoff/rge.limits.toml", "signoff/rge_power.toml"]
 design = "design.json"
+# 150,000 instances flat, so every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/rge/synth.v"
