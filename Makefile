@@ -38,7 +38,7 @@ residue:
 xcheck: build/rge/synth.v
 	bash tests/xcheck/run.sh build/rge/synth.v build/xcheck
 
-OWN_CHECK := FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" timeout 1800 openroad -no_init -exit
+OWN_CHECK := FLOW_HOME=$(FLOW_HOME) FLOW_VT='$(FLOW_VT)' timeout 1800 openroad -no_init -exit
 
 # scan chains of the stitched placement
 check-chains: build/rge/4_1_stitch.odb
@@ -83,7 +83,7 @@ own-checks: build/rge/final.odb
 	  name=$${entry%%:*}; command=$${entry#*:}; \
 	  echo "== $$name"; \
 	  if bash -c "$$command" > "build/checks/$${name// /_}.log" 2>&1; then \
-	    grep -E "^(PASS|FAIL)" "build/checks/$${name// /_}.log" | tail -20; \
+	    grep -E "PASS|FAIL" "build/checks/$${name// /_}.log" | tail -20; \
 	  else \
 	    tail -20 "build/checks/$${name// /_}.log"; echo "FAIL $$name"; failed=1; \
 	  fi; \

@@ -16,8 +16,8 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Detailed routing is the longest stage and runs alone, so it takes twelve threads.
-set_thread_count 12
+# Detailed routing is the longest stage and runs alone, so it takes fourteen threads.
+set_thread_count 14
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # ASAP7 has no antenna rules, so this finds nothing and is kept as a record.

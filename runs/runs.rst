@@ -94,6 +94,15 @@ Runs
      - 75,420 after iteration 0, 42,209 at 70% of iteration 1
      - 154,105 fill cells
      - route_first.rst
+   * - Run 5, second global and detailed routing (spacing-only clock rule, M2 and M3 held back more)
+     - final database and GDS, no repair after the clock tree
+     - -218.0 (extracted, SS)
+     - -114,358
+     - -44.1 at FF, -36.8 at SS
+     - 0 (usage 37.1%)
+     - 0 router violations, 0 sign-off DRC violations
+     - 21,323 um2 of cells, 67.0% utilization
+     - route_second.rst, signoff_first.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

@@ -45,3 +45,15 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the reset straight through the synchronizer bypass, with test_mode static"
+
+[[allow]]
+what = "constant_output"
+names = ["cred_data[8]", "cred_data[9]", "cred_data[10]", "cred_data[11]", "cred_data[12]", "cred_data[13]", "cred_data[14]", "cred_data[15]"]
+reason = "bits 15:8 of a credit return give the credits returned, which is always 1 (Interface, Receive credits)"
+
+# In func the scan chain ends get 470 ps outside against clk, so that no endpoint is unconstrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]

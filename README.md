@@ -6,61 +6,61 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![block after the clock tree: macros purple, registers green, logic blue, buffers orange](runs/cts.png)
+![routed block, M1 to M7 (M6 and M7 straps included), from the final GDS](runs/layout.png)
 
-The block is **not signed off**. The flow runs from RTL through scan stitching, the clock tree and global
-routing without overflow. Detailed routing, the GDS, the hand-off views and a whole sign-off run have not
-completed yet, so most sign-off checks have not run on a layout. The RTL is not frozen (see Open). Every open item
-is listed with its figure in `signoff/pending`.
+The block is **not signed off**. The flow runs from RTL to a routed GDS with no router or DRC violation, and a
+whole `signoff run signoff/rge.toml` in both modes (`func`, `shift`) at SS, TT and FF ended `SIGNOFF OPEN`: 22
+checks passed and size, rtl, ir, slack, clocks and electrical are open, each in `signoff/pending` with its figure
+and cause. No timing repair ran after the clock tree stage, so setup, hold and slew fail on the routed layout.
+
+Figures below come from the layout built with the scripts of commit 76dcbe8 (detailed routing with fourteen
+threads, the only change since) and the second whole sign-off run of that layout (`runs/signoff_first.rst`,
+`runs/signoff.csv`). The RTL is that of commit 38f02d9.
+
+## RTL freeze
+
+The RTL is frozen at commit 38f02d9. Later RTL changes need a reason from a report, a review or a failing test;
+the open RTL items (size, payload staging, the clock-gate wrapper) are in `signoff/pending` with theirs. The die
+outline that 56% utilization of the final cells, taps and macros gives at 1.5:1, long side east to west, is
+**303.696 x 203.040 um (die_area_um2 61,662.4)**, core 299.376 x 198.720 um (`scripts/outline.tcl` on the final
+database: 21,322.6 um2 of cells, 200.3 um2 of taps, 11,724.2 um2 of macros). That outline is fixed from now on;
+the current layout still stands in the floorplan's 277.776 x 185.760 um at 67.0% utilization.
 
 ## Targets and results
 
-Bench, coverage and mutant figures are from commit e0cfe47 (CI on a clean checkout). Flow figures come from the
-run of the same RTL recorded in `runs/runs.rst` (stages through placement from a clean build of commit e0cfe47's
-scripts, the clock tree and routing stages from the scripts of this commit).
-
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS | setup WNS -39.5 ps after the clock tree and its repair; -155.8 ps on the global-routing estimate, not repaired | flow, clock tree and global routing stages | open |
-| Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | bench `+test=workload` | met |
-| Testbench on RTL | every run passes | 16 of 16 sign-off bench items | `signoff run --only bench` | met |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | `signoff run --only coverage` | met |
-| Mutants | 85% of 30, 70% of 20 in control | both items pass | `signoff run --only mutants` | met |
-| Logic cells at synthesis | about 50,000 planned, at most 100,050 | 101,914 (28,668 flops) | flow synthesis | open: over by 1.9% |
-| Utilization | 56% at the floorplan | 56.2% at the floorplan (cells, taps and macros) | `scripts/check_targets.tcl` on the stitched placement | met |
-| Outline | 1.5:1, long side east to west | 277.8 x 185.8 um die, core 273.5 x 181.4 um | flow floorplan | met |
-| SLVT share | at most 25% of cells | 4.2% after placement | `scripts/check_targets.tcl` | met at placement |
-| Scan | 16 chains balanced within 5% | 16 chains of 1,791 or 1,792 flops (0.06%); shift simulation passes | `scripts/check_chains.tcl`, `tests/scan/run.sh` on the stitched netlist | met before routing |
-| Hold, both modes, SS and FF | closed | -58.3 ps at SRAM data inputs at FF after 13,951 hold buffers; -53.9 ps on the global-routing estimate | flow, clock tree and global routing stages | open |
-| Clock at port registers | within 5% of the period (47.2 ps) of the mean | worst 32.5 ps off the mean (`pay_`, SS); insertion 462 to 474 ps at SS, 289 to 295 ps at FF | `scripts/check_port_clocks.tcl` on the global routing database, placement estimate | met before detailed routing |
-| Static IR drop | at most 3% per rail at 1.25 x virus power | not measured on the final layout | | open |
+| Core clock | 943 ps at SS | setup WNS -218.0 ps, 2,822 endpoints (a select net of 85 loads in `u_outq`, unbuffered) | sign-off slack | open |
+| Hold, both modes, SS, TT and FF | closed | -44.1 ps at FF (1,743 endpoints, staging RAM data inputs), -36.8 ps at SS | sign-off slack | open |
+| Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | sign-off bench | met |
+| Testbench, RTL and both netlists | every run passes | bench 16 of 16, gatesim 24 of 24 | sign-off bench, gatesim | met |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.5% of branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% and 75.0% | sign-off mutants | met |
+| Logic cells at synthesis | at most 100,050 | 101,914 (28,668 flops) | sign-off size | open: over by 1.9% |
+| Utilization | 56% at the floorplan | 56.2% at the floorplan, 67.0% on the final layout | `scripts/check_targets.tcl` | met at the floorplan |
+| SLVT share | at most 25% of cells | 4.4% | `scripts/check_targets.tcl` | met |
+| Scan | 16 chains within 5% | 1,791 or 1,792 flops (0.06%); shift simulation of the final netlist passes; 5 chains reach scan_out through 2 or 3 buffers | `tests/scan/run.sh`, `scripts/check_chains.tcl` | open |
+| Clock at port registers | within 47.2 ps of the mean | worst 34.8 ps (`scan_`, SS), 19.2 ps among the data interfaces; insertion 459 to 485 ps at SS | `scripts/check_port_clocks.tcl`, extracted | met |
+| Clock slew | at most 60 ps | 114 ps at TT on 113 pins of `u_outq` | sign-off clocks | open |
+| Static IR drop | 2.4% at the virus' power | 4.05% on VDD, 5.45% on VSS | sign-off ir | open |
+| Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC violations (107 of 532 windows), LVS pass, no antenna rules in the kit | sign-off routing, drc, lvs | met |
+| Power | figure | 156.5 mW on the power virus (SRAMs 107.4 mW) | sign-off power | figure |
 | Payload staging | two pages | one page (128 lines) | RTL | open |
-| DRC and LVS | no class beyond a stock block's | 75,420 router violations after the first detailed routing iteration; no GDS yet | | open |
 
-The design is flat, so its flat timing is the sign-off command's own timing. The project's own checks, in
-`make signoff` after the sign-off run, are listed in `doc/own_checks.rst`: the scan shift simulation of the final
-netlist (`tests/scan`), the four-state reset simulation (`tests/xcheck`), utilization, SLVT share and top layers
-(`scripts/check_targets.tcl`), chain balance (`scripts/check_chains.tcl`), clock skew and insertion delay at the
-port registers (`scripts/check_port_clocks.tcl`) and static drop by rail at 1.25 times the virus' power, fed at the
-bumps (`scripts/check_ir.tcl`). The floorplan check (`scripts/check_floorplan.tcl`) and the chain check run in CI.
+The design is flat, so its flat timing is the sign-off command's own timing; the final stage's own analysis gave
+the same worst slacks. The project's own checks run in `make signoff` after the sign-off run (`doc/own_checks.rst`).
 
 ## Open
 
-- Detailed routing, the GDS and the hand-off views: the stages are scripted (`make layout`, `make views`). The
-  first detailed routing placed the fill and left 75,420 violations after its first iteration (23 minutes with
-  twelve threads) and 42,209 at 70% of its second, where it was stopped for lack of time (`runs/route_first.rst`). `make views` was tried
-  on a placed database only.
-- Timing: setup and hold still fail (figures above). The ungated registers reach the clock through a longer branch
-  than the gated ones, the SRAM clock pins on loaded leaves come 60 to 90 ps after their input flops, and global
-  routing is not followed by repair, which is left to an ECO stage on the routed database that is not written yet.
-- The whole `signoff run` in both modes, and the own checks of port clocks and drop by rail on the final layout,
-  have not run. The IR check on the placed database with a uniform activity of 0.2 (a development input, not the
-  virus) read 7.9% on VDD.
-- RTL freeze is not declared and the outline is not fixed, because the routed run that would show the last RTL
-  changes has not finished. Candidates from the runs so far: a replicated write-buffer select in `rge_walker` and
-  the clock gate structure.
-- Logic cells exceed the size limit by 1.9%; payload staging holds one page, not two; there is no `rge_clock_gate`
-  wrapper (gates are inserted by synthesis); 22 clock buffers remain in the residue cache keep-out.
+- Timing and slew: `flow/eco.tcl` (`make eco`) repairs the routed database with its extracted parasitics and
+  routes the changed nets again. It ran on the platform's gcd design only and is not yet in the chain to the final
+  database.
+- The rtl check could not run in the second whole run (its Yosys was killed for memory); the first run found
+  1,147 registers differing from the RTL in a few arrays (see `signoff/pending`). The cause is open.
+- Static drop over its limit at the south-west state RAMs; the own check by rail at 1.25 times the virus' power is
+  in `build/checks/ir` of the run.
+- Five scan chains end on two or three buffers after hold repair.
+- Size over its limit, one staging page instead of two, no `rge_clock_gate` wrapper (see `signoff/pending`).
 
 ## Tools
 
@@ -79,7 +79,7 @@ It runs `make ci`: `signoff run signoff/rge.toml --only lock,design,bench,covera
 simulation at `RESIDUE_ENTRIES` 8 and 12, the four-state reset simulation of the synthesized netlist, the flow
 through detailed placement, `signoff run --early` on the placed database, the floorplan check, scan stitching and
 the chain check. The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply. A clean checkout took 39 minutes.
+or an unconnected supply. A clean checkout of commit 76dcbe8 passed in about an hour with detailed routing beside it.
 
 ## Layout of the repository
 
@@ -103,6 +103,7 @@ or an unconnected supply. A clean checkout took 39 minutes.
 | `make ci` | what CI runs |
 | `make synth`, `floorplan`, `grid`, `scan`, `place` | one flow stage each; a stage is redone when the content of its inputs changes |
 | `make stitch`, `cts`, `global-route`, `route`, `final`, `gds` | the stages after placement; `make layout` runs them all |
+| `make eco` | timing and design-rule repair on the routed database with its extracted parasitics, then an incremental route (`build/rge/5_3_eco.odb`); not yet in the chain to the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-chains` | floorplan and chain checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/rge/views` |
