@@ -42,7 +42,7 @@ the current layout still stands in the floorplan's 277.776 x 185.760 um at 67.0%
 | Scan | 16 chains within 5% | 1,791 or 1,792 flops (0.06%); shift simulation of the final netlist passes; 5 chains reach scan_out through 2 or 3 buffers | `tests/scan/run.sh`, `scripts/check_chains.tcl` | open |
 | Clock at port registers | within 47.2 ps of the mean | worst 34.8 ps (`scan_`, SS), 19.2 ps among the data interfaces; insertion 459 to 485 ps at SS | `scripts/check_port_clocks.tcl`, extracted | met |
 | Clock slew | at most 60 ps | 114 ps at TT on 113 pins of `u_outq` | sign-off clocks | open |
-| Static IR drop | 2.4% at the virus' power | 4.05% on VDD, 5.45% on VSS | sign-off ir | open |
+| Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times it | 4.05% on VDD, 5.45% on VSS; by rail 4.55% and 5.89% (before maps `runs/ir_before_vdd.png`, `runs/ir_before_vss.png`) | sign-off ir, `scripts/check_ir.tcl` | open |
 | Routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC violations (107 of 532 windows), LVS pass, no antenna rules in the kit | sign-off routing, drc, lvs | met |
 | Power | figure | 156.5 mW on the power virus (SRAMs 107.4 mW) | sign-off power | figure |
 | Payload staging | two pages | one page (128 lines) | RTL | open |
@@ -57,8 +57,7 @@ the same worst slacks. The project's own checks run in `make signoff` after the 
   database.
 - The rtl check could not run in the second whole run (its Yosys was killed for memory); the first run found
   1,147 registers differing from the RTL in a few arrays (see `signoff/pending`). The cause is open.
-- Static drop over its limit at the south-west state RAMs; the own check by rail at 1.25 times the virus' power is
-  in `build/checks/ir` of the run.
+- Static drop over its limit at the south-west state RAMs, in sign-off and in the own check by rail.
 - Five scan chains end on two or three buffers after hold repair.
 - Size over its limit, one staging page instead of two, no `rge_clock_gate` wrapper (see `signoff/pending`).
 
