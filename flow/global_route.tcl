@@ -10,17 +10,29 @@ set block [ord::get_db_block]
 # 44 rounds of the router. The rule doubles spacing only: twice the width (0.048 um on M5, 0.064 um on
 # M6 and M7) is not in those layers' width tables, and the first detailed route with it left 2,002
 # rect-only and 1,237 short violations on M5.
+# Run 7's balanced tree has 15,642 clock nets, and 6,921 of them drive only clock buffers (most are the
+# short stems of the gate clones). With the rule on all of those the router dropped it net by net and
+# began again, round after round; the rule now goes to the 44 such nets that span 40 um or more
+# (half perimeter of their pins' cells), the trunk proper.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 create_ndr -name clock_double -spacing {M5:M7 *2}
 set trunk 0
 foreach net [sta::find_all_clk_nets] {
   set sinks 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![string match clkbuf* [[$iterm getInst] getName]]} {
       incr sinks
     }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {$sinks == 0} {
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$sinks == 0 && $span >= 40 * [$block getDbUnitsPerMicron]} {
     $net setNonDefaultRule [$block findNonDefaultRule clock_double]
     incr trunk
   }
@@ -28,12 +40,21 @@ foreach net [sta::find_all_clk_nets] {
 puts "clock trunk nets with the double rule: $trunk"
 
 # With 25% held back on every layer, two overflows on M4 at u_stage_ram_0's pin edge never cleared in
-# 100 rounds, so M4 and above hold back 12%. The first detailed route at 12% everywhere left most of its
+# 100 rounds, so M4 and above held back 12%. The first detailed route at 12% everywhere left most of its
 # violations on M2 and M3 (end-of-line keep-out, shorts), where global routing had used 50% and 55%:
 # those two layers hold back more.
+# Run 7 (7,712 more flops, most in u_outq's front FIFO west of the descriptor RAMs) overflowed at 12%:
+# 646 after ten rounds, 561 of them between x 140 and 180 um in the north band, where the macros block
+# M1 to M4 and the traffic between the west logic and the east RAMs and ports crosses on M6. M4 now
+# holds back 5% and M5 to M7 nothing; with the narrowed trunk rule that routed without overflow
+# (runs/layout_run7.rst, section Global routing).
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 

@@ -151,15 +151,75 @@ setup slack::
 Global routing
 --------------
 
-``make global-route`` was started on the tree stage's database. After pin access it reported the derated
-resources below and went into the router's extra iterations to remove overflow; 35 minutes later it had reached
-iteration 20 of 100, and it was ended there, unfinished, so no overflow, usage or timing on the global routes is
-known for run 7. The next run starts again from ``4_2_cts.odb``::
+The first ``make global-route`` (session 5) was started on the tree stage's database. After pin access it
+reported the derated resources below and went into the router's extra iterations to remove overflow; 35 minutes
+later it had reached iteration 20 of 100, and it was ended there, unfinished::
 
    M2         Horizontal    1640030       1080648          34.11%
    M3         Vertical      2502655       1903015          23.96%
    M4         Horizontal    1922817       1597458          16.92%
    [INFO GRT-0101] Running extra iterations to remove overflow.
    [INFO GRT-0102] Start extra iteration 20/100
+
+Trials on ``4_2_cts.odb``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see where the overflow lay, the stage's routing settings were run outside the flow on a copy of the tree
+stage's database (4 threads, no pin access step, ten extra rounds, ``-allow_congestion``), in five variants.
+The generator was a copy of ``flow/global_route.tcl`` with the settings below; it was not committed, and its
+figures are from its logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Lowest clock layer
+     - Trunk rule (double spacing M5 to M7)
+     - Held back M4 / M5 to M7
+     - Result
+   * - a
+     - M4
+     - 6,921 nets (every clock net that drives only clock buffers)
+     - 12% / 12%
+     - the router dropped the rule on 130 nets and began again twice; ended while still in its rounds
+   * - b
+     - M2
+     - 6,921 nets
+     - 12% / 12%
+     - began again twice after dropping the rule on one net; ended while still in its rounds
+   * - c
+     - M4
+     - none
+     - 12% / 12%
+     - 646 overflow after ten rounds (M6 382, M4 179, M2 57); 43.5% of the resources used, 2,671 mm of wire
+   * - d
+     - M4
+     - 44 nets (those of the 6,921 whose cells span 40 um or more)
+     - 5% / 5%
+     - 115 overflow (M6 70, M4 29)
+   * - e
+     - M4
+     - 44 nets
+     - 5% / 0%
+     - no overflow; 37.1% used (M2 53.4%, M3 56.2%, M4 46.9%, M5 30.4%, M6 22.8%, M7 14.3%), 2,582 mm of wire
+
+Trial c's congestion report put 561 of its 646 overflows between x 140 and 180 um and y 140 and 207 um, in
+20 um bins::
+
+   y\x   120  140  160
+   200     0   85   14
+   180     8  231   22
+   160    13   97    0
+   140    22   23    0
+
+That is the west edge of ``u_desc_ram_0`` and the channel to ``u_desc_ram_1`` (both face their pins west).
+The macros block M1 to M4, so the horizontal traffic between the west logic, where ``u_outq``'s front FIFO
+(most of the 7,712 flops that run 7 added) sits, and the RAMs and ports to the east crosses the north band on
+M6 alone. Run 6, without those flops, had used 31.6% of the resources at 12%. ``flow/global_route.tcl`` now
+takes trial e's settings; the trunk rule's 40 um threshold is a judgement (the stems of the gate clones span
+a few um), not a measured optimum.
+
+Global routing in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Detailed routing, the ECO, the final database, the IR maps and the whole sign-off run were not reached.
