@@ -215,3 +215,8 @@ Each script is run on a deliberately bad input, and passes that run only when it
    * - ``check_ir.tcl``
      - ``BUMPS`` with one bump
      - ``FAIL bumps``, no VSS bump
+   * - ``check_floorplan.tcl``
+     - a copy of ``flow/settings.tcl`` with ``utilization`` at 0.5943 (run 7's floorplan and placed databases),
+       so that the listed ``floorplan_utilization`` has nothing failing under it
+     - ``FAIL signoff/pending lists floorplan_utilization, but nothing fails under it``, exit 1 (run on
+       commit 127037d)
