@@ -96,6 +96,10 @@ puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0
 global_route -congestion_iterations 100 -verbose
 
 # fill and the router again
