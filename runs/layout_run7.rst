@@ -222,4 +222,39 @@ a few um), not a measured optimum.
 Global routing in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing, the ECO, the final database, the IR maps and the whole sign-off run were not reached.
+``make global-route`` with those settings (commit 127037d, 8 threads, 5,704 s, 9.7 GB) routed without
+overflow after pin access (16 minutes) and the router's rounds (9 minutes)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1080648        581410           53.80%             0 /  0 /  0
+   M3             1903015       1066764           56.06%             0 /  0 /  0
+   M4             1762380        826412           46.89%             0 /  0 /  0
+   M5             2029969        621023           30.59%             0 /  0 /  0
+   M6             1558912        356372           22.86%             0 /  0 /  0
+   M7             1571445        226247           14.40%             0 /  0 /  0
+   Total          9906369       3678228           37.13%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2590232 um
+
+On the global routes setup read -99.1 ps and hold -18.0 ps. ``repair_design`` mended 199 slew misses with
+366 buffers; ``repair_timing -setup`` started at -53.7 ps on 1,893 endpoints, worked 61 minutes and ended with
+RSZ-0062 (unable to repair all), after 74 buffers, 519 resizes (376 of them Vt swaps), 77 pin swaps and 11
+clones. After its legalization and incremental routes::
+
+   worst slack max -41.52
+   worst slack min -17.69
+   tns max -1161.11
+   tns min -141.77
+
+Every one of the 30 worst setup endpoints is the enable of a gate clone in ``u_outq``'s front FIFO
+(``g_front[80].u_gate.u_cell_1/ENA``, then ``g_run[*]``). The worst path starts at ``front_count[0]``, runs
+through 23 cells of the room and write-slot logic and a 120 ps wire buffer to the gate, and the gate is clocked
+158 ps before the counter (373.3 ps against 531.4 ps of clock network delay at SS), as every gate is that
+stands ahead of its own branch of the tree. The worst hold endpoint is the scan input of
+``u_outq.g_held[0].stored[59]`` (-17.7 ps at FF, from ``desc_tdata[48]``, a scan neighbour), then SRAM write
+data of ``u_stage_ram_3`` (-10.7 ps). 384 pins exceed the slew limit of 320 ps at SS, the worst
+(506 ps) on the ten loads of ``net21472``, driven by the placement buffer ``place21472`` (BUFx2); no slew repair
+ran after the setup repair.
+
+Detailed routing started from this database with setup 41.5 ps short, since the misses are one class
+(clock-gate enables) and the ECO repairs on extracted wires, on which setup has read 20 to 45 ps better than
+on the global routes of ASAP7 blocks.

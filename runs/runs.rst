@@ -166,6 +166,15 @@ Runs
      - not reached
      - as the tree stage
      - layout_run7.rst
+   * - Run 7, global routing with the trunk rule on 44 nets and less held back on M4 to M7 (127037d)
+     - global routing and its repair (5,704 s at 8 threads)
+     - -99.1 before repair, -41.5 after (gate-clone enables in u_outq)
+     - -1,161.1 after repair
+     - -17.7 at FF (no hold repair in this stage), TNS -141.8
+     - 0 (37.1% used, 2,590 mm)
+     - not reached
+     - 74 buffers, 519 resizes, 11 clones in setup repair; 366 buffers in slew repair
+     - layout_run7.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
