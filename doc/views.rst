@@ -94,6 +94,14 @@ Limitations
   earliest arrival is timed at its low end, with the smaller slews that follow, along the clock tree and the
   output path. Hold at the top's registers that the block's outputs feed is therefore optimistic by the amounts
   that Read-back gives.
+
+  The top's own early derate does not cover this. The block's constraints derate cell and net delays by 0.95
+  early, and a top that applies the same to the model's arcs shortens the latest arc by 5%. Timed flat, the
+  top would apply that derate to the block's own cells and wires too, so the flat earliest arrival shrinks by
+  the same factor: the gap between the two stays at 0.95 times the gap without derates that Read-back gives.
+  Read-back therefore compares without derates on either side, and the row stays in the open items
+  with its figure. A top that wants the model's hold to be safe must add the gap per corner, for example as
+  ``set_timing_derate -early`` on the model's cell, with the factor taken from Read-back.
 * ``rst_n`` is bounded in ``func`` by ``set_max_delay -ignore_clock_latency``, which a Liberty arc cannot carry.
   Its setup arc counts the clock latency instead, and the top must bound ``rst_n`` itself.
 * The check values do not depend on the input slew, nor the clock-to-output on the slew at ``clk``.
