@@ -102,32 +102,6 @@ set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0
 global_route -congestion_iterations 100 -verbose
 
-# fill and the router again
-set fillers {}
-foreach vt $threshold_voltages {
-  set tag [vt_tag $vt]
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-set_thread_count 14
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
-
-check_supplies
-write_db $build/5_3_eco.odb
-
-# timing on the new wires, after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_slack "after the ECO"
-report_checks -path_delay max -group_path_count 20 -format end
-report_checks -path_delay min -group_path_count 20 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The detailed router runs in a session of its own (flow/eco_route.tcl): on run 7 the first detailed
+# route held 40 GB of the machine's 47, and this session's timing data would come on top.
+write_db $build/5_3_eco_grt.odb

@@ -141,8 +141,13 @@ $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco.sha256
+$(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
+
+# fill and the detailed router on the ECO's routes, in a session of its own
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
+	$(call openroad_stage,flow/eco_route.tcl,$@)
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
