@@ -166,8 +166,8 @@ Trials on ``4_2_cts.odb``
 
 To see where the overflow lay, the stage's routing settings were run outside the flow on a copy of the tree
 stage's database (4 threads, no pin access step, ten extra rounds, ``-allow_congestion``), in five variants.
-The generator was a copy of ``flow/global_route.tcl`` with the settings below; it was not committed, and its
-figures are from its logs:
+The generators are copies of ``flow/global_route.tcl`` with the settings below, in ``runs/trials``
+(``grt_trial_ab.tcl``, ``grt_trial_c.tcl``, ``grt_trial_de.tcl``), and the figures are from their logs:
 
 .. list-table::
    :header-rows: 1
