@@ -258,3 +258,33 @@ ran after the setup repair.
 Detailed routing started from this database with setup 41.5 ps short, since the misses are one class
 (clock-gate enables) and the ECO repairs on extracted wires, on which setup has read 20 to 45 ps better than
 on the global routes of ASAP7 blocks.
+
+Detailed routing
+----------------
+
+``make route`` (``flow/detail_route.tcl``, 14 threads) took the global routing database: fill, then pin access
+in 9 minutes, then the router's iterations. Against run 5's second routing (55,375 violations after the first
+iteration, 181 after the fourth, clean after the sixth) this one did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time (min)
+     - Violations
+     - Memory (GB)
+   * - 0
+     - 22
+     - 258,648
+     - 39.7
+   * - 1
+     - 23
+     - 193,919
+     - 40.7 (peak 43.5)
+   * - 2
+     - 22
+     - 201,746
+     - 39.9
+
+The count rose in the third iteration, and the run was stopped at the start of the fourth, after 82 minutes and
+a peak of 44.6 GB of the machine's 47. No routed database of run 7 exists.
