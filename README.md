@@ -10,13 +10,15 @@ per network port.
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
 T3 passes its function checks, and its layout (run 7) in the fixed outline has passed the clock tree stage with
-a balanced tree and its repair. Its global routing was ended unfinished in the router's overflow iterations, and
-detailed routing, the ECO, the final database, the views and a whole `signoff run` of this layout have not been
-run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first
-layout of an earlier RTL (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
+a balanced tree and its repair, and global routing without overflow. Its detailed routing did not converge
+(258,648, 193,919 and 201,746 violations after the router's first three iterations) and was stopped, so no routed
+database of run 7 exists, and the ECO, the final database, the views and a whole `signoff run` of this layout
+have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an
+earlier RTL (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis) and from
-run 7 of the flow scripts of commit 226ad3c (`runs/layout_run7.rst`), unless a row names another source.
+run 7 (`runs/layout_run7.rst`): placement and the clock tree with the flow scripts of commit 226ad3c, global and
+detailed routing with those of commit 127037d, unless a row names another source.
 
 ## RTL freeze
 
@@ -34,8 +36,8 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | -8.0 ps after the clock tree and its repair (TNS -21.9 ps, worst `outq_room`), placement estimate | run 7 | open |
-| Hold, both modes, SS, TT and FF | closed | +1.55 ps at SS and FF after the tree's repair with 9,100 hold buffers (6,373 on scan inputs), placement estimate; -36.4 ps on 3,735 endpoints before it | run 7 | open until routed |
+| Core clock | 943 ps at SS, WNS >= 0 | -41.5 ps on the global routes after their repair (TNS -1,161 ps; every worst endpoint a gate-clone enable in `u_outq`), -8.0 ps after the clock tree's repair | run 7 | open |
+| Hold, both modes, SS, TT and FF | closed | -17.7 ps at FF on the global routes (TNS -141.8 ps, no hold repair in that stage); +1.55 ps after the tree's repair with 9,100 hold buffers (6,373 on scan inputs) | run 7 | open until routed |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.8 ps at FF, 44.3 ps at SS over 51,301 register and SRAM pins; worst slew 25.3 ps at FF | run 7, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
 | Testbench | every run passes | 12 runs, 16 of 16 items, `descriptor_density` among them; `make admission` passes every stream | eebc2f5 | met |
@@ -49,16 +51,18 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | not reached in run 7 | | open |
+| Routing, DRC, LVS | clean | global routing: no overflow, 37.1% of the resources; detailed routing stopped after three iterations at 201,746 violations, not converging | run 7 | open |
 | Power | figure | 156.5 mW on the power virus, first layout (SRAMs 107.4 mW) | `runs/signoff_first.rst` | figure of an old RTL |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Layout: global and detailed routing, the ECO, the final database, GDS, views,
-  IR maps under the power virus and the whole sign-off run of run 7 are not done.
-- Setup: the staging room register (`outq_room`) is the worst endpoint after the tree stage's repair (-8.0 ps).
+- Layout: detailed routing of run 7 does not converge; the ECO, the final database, GDS, views, IR maps under
+  the power virus and the whole sign-off run are not done. The next placement must leave the router more room
+  where the violations lie (`runs/layout_run7.rst`, section Detailed routing).
+- Setup: the enables of the front FIFO's gate clones are the worst endpoints on the global routes (-41.5 ps): each
+  gate is clocked about 158 ps before the registers that drive its enable.
 - Hold: run 7's tree stage closed hold on the placement estimate with 9,100 buffers, against 14,250 in run 6,
   but 6,373 of them still sit on scan inputs. Chains are stitched gate after gate within small tiles; stitching
   by the tree's clone groups is the next change.
