@@ -288,3 +288,72 @@ iteration, 181 after the fourth, clean after the sixth) this one did not converg
 
 The count rose in the third iteration, and the run was stopped at the start of the fourth, after 82 minutes and
 a peak of 44.6 GB of the machine's 47. No routed database of run 7 exists.
+
+Where the violations lie
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/trials/drt_iter0.tcl`` ran the same stage on the same database with ``-droute_end_iter 1`` (52 minutes,
+peak 44.2 GB); it gave the same counts (258,648, then 193,919), so the router repeats exactly at 14 threads,
+and wrote its violation report, which holds at most 10,000 of each kind. ``runs/trials/drc_summary.py`` read
+54,442 violations from it::
+
+   by kind: Lef58CutSpacingTable, Short, Metal Spacing, Lef58EolKeepOut, Lef58SpacingEndOfLine 10,000 each
+            (the report's cap), Cut Short 2,766, Recheck 1,669, Corner Spacing 7
+   by layer: M3 13,457, M4 11,810, M2 8,056, M5 5,361, V3 5,060, V4 4,749, M6 1,995, V2 1,272
+   worst: Metal Spacing on M3 4,654, CutSpacingTable on V3 4,575 and on V4 4,126, EolKeepOut on M4 3,743
+
+   by 20 um bin, x from 0 to 320 um, rows from the north
+    200     0     4   269   201   278   336   169    19    22     1     0     0     0     0     0     0
+    180     0   113  1840  1954  1375  2675  1973   305     9     6     0     3     0    10     0     0
+    160     0     7  1727  3567  2133  1821  1800  2032    25     8     0    16     1    34     0     0
+    140    26    38  1233  5659  3786  3843  3532  2771   246    32    48    23    26    35    35     5
+    120    85    61    69   665   882  1345   770   340    36    20    21    13    21    22    10     4
+    100   138    28    90    42    36    55    37    69    30     6    44    26    18    45    17    27
+    ...    (every bin further south holds under 200)
+
+Nearly all of them lie in one box, x 40 to 160 um and y 120 um to the north edge, the box of trial c's global
+routing overflow. ``runs/trials/region_density.tcl`` counted the cells in it on the global routing database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Cell area (share of the box)
+     - Pins per um2
+     - Largest parts
+   * - x 40-160, y 120-207 um
+     - 8,940 um2 (85.6%)
+     - 22.0
+     - ``u_outq.front`` 12,324 cells (4,492 um2); 4,204 clock buffers of the front FIFO's gate clones
+       (``clkbuf_0_*``, ``clkbuf_1_0__f_*``, ``clkbuf_1_1__f_*``, 980 um2); 1,414 gate clones; 18,064 other
+       top-level cells (logic and repair buffers)
+   * - x 160-311, y 120-207 um
+     - 4,545 um2 (34.6% of a box that holds five macros)
+     - 11.0
+     - ``u_outq.g_run`` 4,939 cells
+   * - y 2-120 um
+     - 20,154 um2 (55.3%)
+     - 18.0
+     - ``u_walker.buffer_context``, ``u_reassembly.g_store``
+
+The placer packed the front FIFO to its density of 0.70, and the stages after it added their cells there: the
+tree builder put three buffers below each gate clone (about 32 registers within 60 um each), and with them
+thousands of short clock nets that run on M4 and above, so that each of their pins climbs through V1 to V3 in
+the densest part of the block, where the violations are on M3, M4, V3 and V4. Lowering the global router's
+hold-back on M4 to M7 made this box route globally, but the detailed router cannot use what the global router
+counted there.
+
+Next run
+~~~~~~~~
+
+The changes that these figures justify, for the next run from placement (none has been tried yet):
+
+* Clock tree: no buffers below a gate clone, which drives its own group of at most 32 registers within 60 um,
+  so that the box loses about 4,200 buffers and their nets; the trim and balance then start from the clone
+  gates as the leaves.
+* Clock routing layers: the leaf nets from M2, and the trunk alone from M4, so that no sink pin needs a stack of
+  vias to M4.
+* Placement: a lower density for the front FIFO's cells than for the rest, so that the box keeps room for what
+  the tree and the repairs add (the rest of the north band stands at 34.6%).
+* Global routing again holds back 12% on M4 and above, and the next detailed routing starts only when that routes
+  without overflow.
