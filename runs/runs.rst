@@ -175,6 +175,15 @@ Runs
      - not reached
      - 74 buffers, 519 resizes, 11 clones in setup repair; 366 buffers in slew repair
      - layout_run7.rst
+   * - Run 7, detailed routing of that database (14 threads)
+     - detailed routing, stopped at its fourth iteration, not converging
+     - not measured
+     - not measured
+     - not measured
+     - 0 at global routing
+     - 258,648, 193,919 and 201,746 after iterations 0 to 2, nearly all at x 40-160, y 120-207 um
+     - peak 44.6 GB
+     - layout_run7.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
