@@ -58,7 +58,23 @@ foreach net [$block getNets] {
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only new and resized cells may move: every cell that kept its master and place is locked while the
+# detailed placer legalizes, and gets its own status back after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells locked for legalization: [llength $locked]"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net with a new, moved or resized pin loses its wires, so that the router takes it again.
