@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_database $build/5_2_route.odb
+open_database $build/5_2_route_end.odb
 
 # Extraction drops the router's patches, so it runs in a session of its own and the ECO reads its SPEF.
 define_process_corner -ext_model_index 0 X
