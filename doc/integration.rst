@@ -12,7 +12,7 @@ The layout figures in this document come from one older layout: run 5 with its s
 routing, as listed in Runs and described in the run record Second routing, with the power and drop figures of
 the record First whole sign-off runs on the same layout. That layout still has the floorplan's outline of
 277.776 um by 185.760 um and no timing repair after the clock tree. Every such figure will be replaced by the
-figure of the final layout, whose outline is fixed at 303.696 um by 203.040 um.
+figure of the final layout, whose outline is fixed at 313.200 um by 209.520 um.
 
 Clocks
 ------
@@ -246,7 +246,8 @@ of the abstract, the bump of row ``j`` and column ``i`` (both from 0) stands at
 x = (W - 50 (columns - 1)) / 2 + 50 i and y = (H - 50 (rows - 1)) / 2 + 50 j, for a die of W by H. Bump A1
 (row 0, column 0) is VDD, and a bump is VDD where row and column add up to an even number. Rows are lettered A
 to D from south to north and columns numbered 1 to 6 from west to east. Each pad is 16 um wide and lies over the M9
-straps of its own net, which are 1.6 um wide and repeat every 8 um, two of them on the run 5 layout.
+straps of its own net. On the run 5 layout those were 1.6 um wide and repeated every 8 um, two under a pad; the
+grid of the fixed outline has M9 straps 2.0 um wide on a 5 um pitch for each net, three under a pad.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +261,15 @@ straps of its own net, which are 1.6 um wide and repeat every 8 um, two of them 
      - 6 by 4, 12 on each rail
      - 13.888, 17.880
    * - Fixed outline
-     - 303.696 by 203.040
+     - 313.200 by 209.520
      - 6 by 4, 12 on each rail
-     - 26.848, 26.520
+     - 31.600, 29.760
 
 ``signoff/rge_bumps.txt`` gives each bump's name, rail, centre and pad size, and ``signoff/rge_power.toml`` the
 feed points on the M9 straps under each pad that sign-off uses. Both are written by ``scripts/bumps.tcl`` from
 the grid database, and ``make bumps`` writes them again and compares them with the committed copies. The
-committed copies are those of the run 5 layout.
+committed copies are those of the fixed outline's grid database (12 feed points under each bump, 144 on each
+rail).
 
 Power
 -----
@@ -336,8 +338,8 @@ the table gives.
        faster than the next slower one at every output, and compared with the flat block below
    * - Bump assignment
      - ``signoff/rge_bumps.txt``
-     - Committed from the run 5 grid database and centred on its outline. ``make bumps`` was not run again,
-       since that database was not at hand
+     - Committed from the fixed outline's grid database and centred on that outline. ``make bumps`` has not
+       yet been run on a final database of the fixed outline
 
 Each model was instantiated in a generated top in OpenROAD, from ``rge.lef`` and its Liberty, and compared port
 by port with the flat final netlist and its SPEF in OpenSTA, at the same corner and constraints, an input slew of
