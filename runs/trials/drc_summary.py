@@ -1,5 +1,6 @@
 """Summary of a detailed router's violation report (runs/layout_run7.rst, section Detailed routing):
-counts by kind and layer, and a map of counts in 20 um bins. Usage: python3 drc_summary.py REPORT"""
+counts by kind and layer, and a map of counts in 20 um bins, of every layer or of the one named.
+Usage: python3 drc_summary.py REPORT [LAYER]"""
 import collections
 import re
 import sys
@@ -25,7 +26,8 @@ with open(sys.argv[1]) as report:
             kinds[kind] += 1
             layers[layer] += 1
             kind_layer[(kind, layer)] += 1
-            bins[(int(x // 20), int(y // 20))] += 1
+            if len(sys.argv) < 3 or layer == sys.argv[2]:
+                bins[(int(x // 20), int(y // 20))] += 1
             count += 1
 if not count:
     sys.exit("no violations read")
@@ -38,7 +40,9 @@ for name, n in layers.most_common():
 print("by kind and layer")
 for (name, layer), n in kind_layer.most_common(15):
     print(f"  {n:8d}  {name} on {layer}")
-print("by 20 um bin (rows from the north)")
+print("by 20 um bin (rows from the north)" + (f", {sys.argv[2]} only" if len(sys.argv) > 2 else ""))
+if not bins:
+    sys.exit("no violations on that layer")
 xs = max(x for x, _ in bins) + 1
 ys = max(y for _, y in bins) + 1
 for y in range(ys - 1, -1, -1):
