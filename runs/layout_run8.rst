@@ -266,14 +266,125 @@ shorts 7,546, cut spacing 3,285)::
    eolKeepOut           0   5001      0   3715      0   7138      0   1816      0    402      0     21
 
 The router was still converging, more slowly from iteration 5 on (about 10% an iteration), when it was stopped in
-iteration 10 with the landing of this record, so no ``5_2_route.odb`` exists. The next run starts it again from
-``5_1_grt.odb`` (saved); the first ten iterations took about 110 minutes of the machine alone.
+iteration 10 with the landing of this record, so no ``5_2_route.odb`` existed after that session.
+
+Second detailed routing
+-----------------------
+
+The next session ran ``make route`` again on the saved ``5_1_grt.odb`` (stamps unchanged, so only the detailed
+routing stage ran), with the same script, 14 threads and seed. It repeated run 8b's counts exactly (125,622 after
+iteration 0) and went on past iteration 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0 to 9
+     - as in the table above
+     - 19.7, 19.0, 16.2, 9.7, 4.9, 3.6, 3.8, 3.8, 4.4, 5.0
+   * - 10
+     - 2,176
+     - 7.9
+   * - 11
+     - 1,795
+     - 10.4
+   * - 12
+     - 1,408
+     - 9.7
+   * - 13
+     - 1,210
+     - 8.6
+   * - 14
+     - 1,090
+     - 15.7
+   * - 15
+     - 1,038
+     - 13.7
+
+From iteration 14 the router gained 5% an iteration at about 15 minutes each, and its iterations used about three
+of the 14 threads (39 minutes of processor time in 13.7 minutes for iteration 15), so the remaining violations
+sat in a few regions that the workers took one after another. After iteration 15 they lay on these layers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      1      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0     22      0     17      0     66      0     10      0
+   EOL                  0      5      0     16      0     22      0      8      0     10      0      1
+   Metal Spacing       24      5      0     57      0     15      0     12      0    145      0      1
+   Recheck              0      2      0      9      0      2      0      0      0      0      0      0
+   Short                0     20      2     37      1     37      2     23      2    153      1      2
+   eolKeepOut           0     24      0     49      0    120      0     45      0     67      0      3
+
+M6 held 375 of the 1,038 (145 spacing, 153 shorts, 67 end-of-line keep-out), against 483 shorts and 284 spacing
+violations on M6 after iteration 1: the M6 violations fell more slowly than the rest. The router writes no
+database and no violation report until its last iteration, so the run could not have saved its wires before the
+session's landing; it was stopped in iteration 16 after three hours.
+
+The stage was then split so that a session always ends with a saved database (``flow/detail_route.tcl``,
+``flow/route_end.tcl``): detailed routing stops after iteration 12 and writes ``5_2_route.odb`` and its
+violation report, and a new stage ``route_end`` reads that database and runs the router again to its end. A
+trial on the platform's gcd example (``runs/trials/route_continue_trial.sh``, on a gcd database built by the
+stock flow in a scratch folder) checked that the router goes on from saved wires: one iteration left 3
+violations, the second router found 19 on the saved wires (it checks them afresh), kept every routed net through
+its first three iterations and ended with none in its fourth. The first part was started again at once from
+``5_1_grt.odb`` and is recorded below.
+
+Detailed routing stage to iteration 12
+--------------------------------------
+
+``make route`` with ``flow/detail_route.tcl`` of commit 27c4a20 on the saved ``5_1_grt.odb`` (stamps of the
+earlier stages unchanged). It ran iterations 0 to 12, with the same counts as
+before (125,622 after iteration 0, 1,795 after iteration 11) and 1,408 after iteration 12, and wrote
+``5_2_route.odb`` and its violation report. ``-droute_end_iter 12`` stops after iteration 12, the thirteenth,
+while the script's comment speaks of twelve iterations; the comment was left as it is, since any change to the
+script runs the stage again::
+
+   elapsed 7494.40 s, peak 43379756 kB
+
+``runs/trials/drc_summary.py`` on ``5_2_route_drc.rpt`` gives 465 end-of-line keep-out, 363 shorts, 322 metal
+spacing, 151 cut spacing, 91 end-of-line spacing and 16 cut shorts; by layer M6 488, M4 266, M3 200, M5 131, M2
+116. In 20 um bins (rows from the north, columns from x = 0)::
+
+    200     0     0     0     0     0     0     0     3     0     0
+    180     0     0     1     0     0     2     0    54    59     0
+    160     0     0     0     1     0     1     0    71    59     0
+    140     0     0     0     0     0     0     0     3   619     0
+    120     1     0     0     0     0     1     0     2     7     0
+    100     0     0     0     0     0     0     0     0     0     0
+     80     0     0     0     0     0     0     0     0     0     0
+     60     0     0     0     0     0     0     0     0     0     0
+     40     0     0     0     0     0     0     0     0     1     0
+     20     0    82    36     0     0     0     0     0     0    13
+      0   178   165    49     0     0     0     0     0     0     0
+
+The violations sit in three places, and the macro boxes from ``2_1_floorplan.odb`` place them:
+
+* South-west corner, x 0 to 60 um, y 0 to 40 um: 510, of them 364 on M6. This is the row of four state RAMs
+  (``fakeregfile_128x64`` at x 7.2 to 55.7 um, y 2.2 to 35.8 um), over which the grid's hot-spot repair puts
+  M5 to M7 straps five times denser (M6 at a 1.08 um pitch). Of the M6 violations there, 131 are shorts between
+  signal nets and 149 are spacing or shorts against VDD or VSS straps: signal wires crossing the register files
+  on M6 between the dense straps.
+* Around the descriptor RAMs (``fakeregfile_128x64`` at x 153.5 to 175.2 um, y 173.8 to 207.4 um), x 140 to
+  180 um, y 160 to 200 um: 243, of them 106 on M6, of the same kind.
+* One bin south of them, x 160 to 180 um, y 140 to 160 um: 619 on M2 to M5 and their vias (end-of-line keep-out
+  on M4 139, on M3 66, on M5 48, M3 spacing 48), nearly all in about 10 by 8 um at x 164 to 174 um, y 142 to
+  150 um, on nets of ``u_outq`` (``bank_in``) and repair buffers. That is a local pin and cell density hot spot
+  next to the front FIFO's box, which the placement cap (x 40 to 153 um) does not reach.
+
+These are the causes for the next changes if the router's later iterations (``route_end``) do not clear them:
+the dense straps over the register files leave M6 channels that signals cannot use cleanly, and the cell density
+east of the capped box. ``route_end`` was started at once on ``5_2_route.odb`` and was stopped by this landing
+before its first result.
 
 Open after run 8
 ----------------
 
-* Detailed routing of run 8b to its end, then the ECO (``flow/eco.tcl`` and ``flow/eco_route.tcl``, never run on
-  a layout of this RTL), the final database, the views, the IR maps and the whole sign-off run.
+* The router's later iterations on ``5_2_route.odb`` (``make route``, stage ``route_end``), then the ECO
+  (``flow/eco.tcl`` and ``flow/eco_route.tcl``, never run on a layout of this RTL; unchanged cells are now locked
+  while the repairs are legalized), the final database, the views, the IR maps and the whole sign-off run.
+* If the later iterations stall: M6 over the register files with dense straps, and the cell density at x 164 to
+  174 um, y 142 to 150 um (section Detailed routing stage to iteration 12).
 * The tree does not correct late groups: in 8a the latest registers sat in the residue cache's keep-out, whose
   clones are fed from tree buffers outside it, and the spread missed its bar by 1.0 ps. 8b passed with 7.5 ps to
   spare.

@@ -220,6 +220,24 @@ Runs
      - 125,622, 42,783, 40,724, 9,310, 6,088, 4,562, 3,943, 3,501, 3,211, 2,959 after iterations 0 to 9
      - peak 42.6 GB
      - layout_run8.rst
+   * - Run 8b, second detailed routing of that database (14 threads, d2e8945)
+     - detailed routing, stopped in iteration 16 after three hours, gaining 5% an iteration
+     - not measured
+     - not measured
+     - not measured
+     - 0 at global routing
+     - the same counts to iteration 9, then 2,176, 1,795, 1,408, 1,210, 1,090, 1,038 (375 on M6)
+     - peak 42.4 GB; no database (the router writes none before its end)
+     - layout_run8.rst
+   * - Run 8b, detailed routing stage to iteration 12 (27c4a20)
+     - detailed routing saved (``5_2_route.odb``)
+     - not measured
+     - not measured
+     - not measured
+     - 0 at global routing
+     - 1,408 after iteration 12 (M6 488, south-west state RAMs 510, one 10 x 8 um spot of u_outq 619)
+     - 7,494 s, peak 43.4 GB; the router's later iterations (``route_end``) stopped by the landing before a result
+     - layout_run8.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

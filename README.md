@@ -11,10 +11,11 @@ per network port.
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
 T3 passes its function checks. Its layout (run 8b) in the fixed outline passes the clock report before repair
 with a tree that hangs no buffers below the gate clones, and routes globally without overflow with setup at
--2.97 ps after repair. Its detailed routing was converging (125,622 violations after the router's first iteration, 2,959
-after its tenth, against run 7's 258,648 and 201,746 after its third) when it was stopped, so no routed database
-exists yet, and the ECO, the final database, the views and a whole `signoff run` of this layout have not been
-run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL
+-2.97 ps after repair. Its detailed routing, run a second time without a stop, reached 1,038 violations after
+its sixteenth iteration in three hours and then gained about 5% an iteration, so it was stopped; the stage now
+saves its database after iteration 12 (1,408 violations, `5_2_route.odb`) and a stage of its own
+(`route_end`) takes the router on from the saved wires. That stage, the ECO, the final database, the views and a
+whole `signoff run` of this layout have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL
 (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
@@ -52,14 +53,15 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | global routing: no overflow, 36.3% of the resources; detailed routing converging (125,622 violations after iteration 0, 2,959 after iteration 9) when stopped | run 8b | open |
+| Routing, DRC, LVS | clean | global routing: no overflow, 36.3% of the resources; detailed routing saved after iteration 12 with 1,408 violations (M6 488; the south-west register files 510; one 10 x 8 um spot of u_outq 619); the router run without a stop had 1,038 after 16 iterations (three hours), 375 of them on M6 | run 8b; detailed routing with the scripts of 27c4a20 | open |
 | Power | figure | 156.5 mW on the power virus, first layout (SRAMs 107.4 mW) | `runs/signoff_first.rst` | figure of an old RTL |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Layout: run 8b's detailed routing has to run to its end (it was converging when it was stopped);
+- Layout: run 8b's detailed routing goes on from its saved database (`make route`, stage `route_end`); the
+  remaining violations slowed the router (5% an iteration at about 1,000, a third of them on M6);
   the ECO, the final database, GDS, views, IR maps under the power virus and the whole sign-off run are not done
   (`runs/layout_run8.rst`).
 - Setup: -2.97 ps on run 8b's global routes (`outq_room` and credit counters), for the ECO on extracted wires.
