@@ -27,46 +27,11 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# The detailed router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
-# touch but whose old wires block the pin. Those nets lose their wires and the router runs again, at most
-# three times. The pins are read from this stage's log, since the error itself carries only its code.
-proc access_failures {} {
-  global build
-  set pins {}
-  set log [open $build/logs/5_3_eco.log]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $log
-  return [lsort -unique $pins]
-}
-
+# The detailed router can stop on pins without an access point on the wires that it keeps
+# (flow/route_retry.tcl).
+source flow/route_retry.tcl
 set_thread_count 14
-set block [ord::get_db_block]
-set retries 0
-while {[catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} err]} {
-  set pins [access_failures]
-  if {![string match "*DRT-1231*" $err] || $retries >= 3 || [llength $pins] == 0} {
-    error "detailed routing failed: $err"
-  }
-  incr retries
-  foreach pin $pins {
-    set pin [string map {"\\" ""} $pin]
-    set cut [string last "/" $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names a pin of no instance: $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "retry $retries: wires of [$net getName] removed for pin $pin"
-    }
-  }
-}
+route_with_retries $build/logs/5_3_eco.log $build/reports/5_3_eco_drc.rpt 64
 
 check_supplies
 write_db $build/5_3_eco.odb

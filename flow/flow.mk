@@ -134,7 +134,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/detail_route.sha256
 	$(call openroad_stage,flow/detail_route.tcl,$@)
 
 # the router's later iterations on the saved wires
-$(eval $(call content_stamp,route_end,$(FLOW_BUILD)/5_2_route.odb flow/route_end.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,route_end,$(FLOW_BUILD)/5_2_route.odb flow/route_end.tcl flow/route_retry.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_2_route_end.odb: $(FLOW_BUILD)/stamps/route_end.sha256
 	$(call openroad_stage,flow/route_end.tcl,$@)
 
@@ -150,7 +150,7 @@ $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
 
 # fill and the detailed router on the ECO's routes, in a session of its own
-$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl flow/route_retry.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
 	$(call openroad_stage,flow/eco_route.tcl,$@)
 

@@ -6,8 +6,11 @@ open_database $build/5_2_route.odb
 # The detailed router goes on from the wires that the detailed routing stage saved after its iteration
 # 12. It keeps every routed net as it is for its first three iterations and then repairs the
 # violations that it finds on them. The fill cells are already placed.
+# On the saved wires the router stopped on two scan pins without an access point (DRT-1231), so the
+# nets on such pins lose their wires and the router runs again (flow/route_retry.tcl).
+source flow/route_retry.tcl
 set_thread_count 14
-detailed_route -output_drc $build/reports/5_2_route_end_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+route_with_retries $build/logs/5_2_route_end.log $build/reports/5_2_route_end_drc.rpt 64
 
 check_supplies
 write_db $build/5_2_route_end.odb

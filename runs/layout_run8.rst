@@ -374,8 +374,18 @@ The violations sit in three places, and the macro boxes from ``2_1_floorplan.odb
 
 These are the causes for the next changes if the router's later iterations (``route_end``) do not clear them:
 the dense straps over the register files leave M6 channels that signals cannot use cleanly, and the cell density
-east of the capped box. ``route_end`` was started at once on ``5_2_route.odb`` and was stopped by this landing
-before its first result.
+east of the capped box. ``route_end`` was started at once on ``5_2_route.odb``. After pin access (about 8 minutes) and
+the guides it stopped in its iteration 0, after 764 s, on the trap that the closing help gives for an ECO's
+detailed route::
+
+   [ERROR DRT-1231] Pin u_outq.front\[4994\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_splitter.page_data\[205\]$_DFF_P_/SE does not have access point
+   Error: route_end.tcl, 10 DRT-1231
+
+Both are scan pins of flops, on nets that the saved wires already reach. ``flow/route_retry.tcl`` now serves
+``route_end`` and the ECO's detailed route alike: it reads the pins from the stage's log, removes the wires of
+their nets and runs the router again, at most three times. It was read back on this log (both pins found and
+split into instance and pin) but has not run the router yet.
 
 Open after run 8
 ----------------

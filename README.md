@@ -14,7 +14,8 @@ with a tree that hangs no buffers below the gate clones, and routes globally wit
 -2.97 ps after repair. Its detailed routing, run a second time without a stop, reached 1,038 violations after
 its sixteenth iteration in three hours and then gained about 5% an iteration, so it was stopped; the stage now
 saves its database after iteration 12 (1,408 violations, `5_2_route.odb`) and a stage of its own
-(`route_end`) takes the router on from the saved wires. That stage, the ECO, the final database, the views and a
+(`route_end`) takes the router on from the saved wires. Its first start stopped on two scan pins without an
+access point (DRT-1231); it now removes those nets' wires and runs again, which has not run yet. That stage, the ECO, the final database, the views and a
 whole `signoff run` of this layout have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL
 (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
 
