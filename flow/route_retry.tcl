@@ -8,7 +8,7 @@ proc access_failures {log_file} {
   set log [open $log_file]
   foreach line [split [read $log] "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins [string map {"\\" ""} $pin]
+      lappend pins $pin
     }
   }
   close $log
@@ -26,7 +26,12 @@ proc route_with_retries {log_file report end_iteration} {
     incr retries
     foreach pin $pins {
       set cut [string last "/" $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      # The database keeps the escaped name (u_outq.front\[4994\]$_DFF_P_), as the log gives it.
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {"\\" ""} $name]]
+      }
       if {$inst eq "NULL"} {
         error "DRT-1231 names a pin of no instance: $pin"
       }

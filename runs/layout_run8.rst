@@ -384,8 +384,11 @@ detailed route::
 
 Both are scan pins of flops, on nets that the saved wires already reach. ``flow/route_retry.tcl`` now serves
 ``route_end`` and the ECO's detailed route alike: it reads the pins from the stage's log, removes the wires of
-their nets and runs the router again, at most three times. It was read back on this log (both pins found and
-split into instance and pin) but has not run the router yet.
+their nets and runs the router again, at most three times. Its second start reached the same stop after 726 s and then
+failed in the retry itself (``DRT-1231 names a pin of no instance``), since it had taken the backslashes out of
+the names and the database keeps them escaped (``findInst {u_outq.front\[4994\]$_DFF_P_}`` finds the flop on
+``2_1_floorplan.odb``, the plain name does not). The retry now looks the name up as the log gives it; it has not
+yet run the router a second time.
 
 Open after run 8
 ----------------

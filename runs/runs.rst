@@ -236,7 +236,7 @@ Runs
      - not measured
      - 0 at global routing
      - 1,408 after iteration 12 (M6 488, south-west state RAMs 510, one 10 x 8 um spot of u_outq 619)
-     - 7,494 s, peak 43.4 GB; the router's later iterations (``route_end``) stopped after 764 s on DRT-1231 at two scan pins; retry written, not run
+     - 7,494 s, peak 43.4 GB; the router's later iterations (``route_end``) stopped after 764 s on DRT-1231 at two scan pins; the retry's first start failed on the escaped names (fixed, not run again)
      - layout_run8.rst
 
 Floorplan check on a narrowed channel
