@@ -1852,7 +1852,7 @@ lock,design,bench,coverage,mutants``, and the admission streams and residue size
      - pass
 
 Three mutants survive the mutants run on commit 40fd519. Two are bits of the walker's pick copies: the pick of
-write buffer entry 26 for context bits 31 to 0, and bit 22 of the context in entry 23, each stuck at 0. An
+write buffer entry 26 for context bit 0 (``g_pick[0].column[26]``), and bit 22 of the context in entry 23, each stuck at 0. An
 evicted context takes the lowest free entry, so they act only when 27 or 24 contexts wait at once. The lines
 that reach the walker after admission stops come from about ten beats in flight, and a beat gives a line of a
 second slot only by spilling a partial line, which belongs to one of the four connections held in the residue
@@ -1860,6 +1860,19 @@ cache before or to a connection whose own line came earlier in the same burst. A
 FIFO and the write buffer, of a burst on 64 connections with even slots in which every beat spills, showed 20
 slot-change lines on 14 slots. That stream and ``walker_buffer_reserve`` held at most 17 contexts in the buffer,
 so no stream was found that reaches either entry.
+
+A later search with probes on ``buffer_valid`` and the room terms, on the unchanged RTL of commit ed60df2, reached
+entry 18 at most: the admission test's ``write_buffer`` stream 14, random bursts of one-beat fragments over 60
+connections 17, and a hill-climbing search over burst sequences (eight seeds, 400 to 6,000 bursts each) 18. A
+reading of ``rge_walker``, ``rge_reassembly`` and ``rge_ingress`` bounds the evictions that can wait together
+at 23. In the last cycle in which ``walker_room`` is high, the buffer, the evict register and the slot changes in
+lookup, prepare and the incoming switch hold at most 4. After it, ``reassembly_room`` high at the last cycle
+with every room high (max(fill, 1) + in flight + 4 < 12) leaves at most 19 lines to leave the line FIFO, since
+each of the four records in S1 to S4 and the three late beats gives at most two lines with its spill. The sum
+of the Admission section's ``ADMITTED_LINES`` (11 + 12) takes the line FIFO's 12 lines while the other terms are
+at their maximum, which the reassembly room rules out. By that reading entries 23 to 26 are never written,
+whatever the stream, and the two mutants cannot be shown at a port. The reading is not a formal proof, and no
+equivalence run was made, so both stay listed.
 
 The third removes the clear of carry cache entry 4 at ``ENABLE`` or ``DISABLE``. An entry of a connection is
 valid only while that connection's WRITE has data still to come, so its message is in progress, and the abort

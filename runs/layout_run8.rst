@@ -390,6 +390,72 @@ the names and the database keeps them escaped (``findInst {u_outq.front\[4994\]$
 ``2_1_floorplan.odb``, the plain name does not). The retry now looks the name up as the log gives it; it has not
 yet run the router a second time.
 
+Later iterations on the saved wires
+-----------------------------------
+
+``make route`` ran the stage ``route_end`` alone on the machine (14 threads, scripts of ed60df2: it ends after
+its iteration 10). The retry of ``flow/route_retry.tcl`` worked: the router stopped twice on DRT-1231, and each
+time the wires of the nets named were removed and the router began again in the same session::
+
+   retry 1: wires of _041611_ removed for pin u_outq.front\[4994\]$_DFF_P_/SI
+   retry 1: wires of scan_en_tree_0_1236 removed for pin u_splitter.page_data\[205\]$_DFF_P_/SE
+   [ERROR DRT-1231] Pin u_outq.front\[9665\]$_DFF_P_/SI does not have access point
+   retry 2: wires of _046091_ removed for pin u_outq.front\[9665\]$_DFF_P_/SI
+
+Each new start repeats pin access (about 8 minutes), and the session kept part of each earlier start's memory
+(12.8 GB before the second start's guides, 26.6 GB before the third's, against 6.4 GB at the first). The third
+start ran all eleven iterations; the stage took 4,275 s with a peak of 42.7 GB and wrote
+``5_2_route_end.odb``. Violations after iterations 0 to 10:
+
+   2,654, 2,635, 2,635, 2,556, 2,523, 2,511, 2,507, 2,498, 2,487, 2,482, 2,372
+
+On the saved wires the router found 2,654 violations after its iteration 0, against the 1,408 that the stage
+before it reported when it wrote them, as the gcd trial had shown on a small scale (3 reported, 19 read
+back). Its schedule begins again at iteration 0, with the small clip and the low costs of a first pass, so
+its iterations took 1.5 to 4.5 minutes and gained 0 to 4% each. The later iterations on saved wires therefore
+do not replace the uninterrupted router's iterations 13 on (1,210, 1,090, 1,038 after iterations 13 to 15 of
+the second run). ``runs/trials/drc_summary.py`` on ``5_2_route_end_drc.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Violations
+     - Of them
+   * - x 160 to 180 um, y 140 to 160 um (east of the front FIFO's capped box)
+     - 1,060
+     - M2 to M5 and their vias
+   * - South-west state RAMs (x 0 to 64 um, y 0 to 44 um)
+     - 918
+     - 284 shorts and 258 spacing on M6, 116 V5 cut spacing; all over ``u_reassembly.u_state_ram_0``
+       (x 4 to 16 um) and ``u_splitter.u_state_ram_2`` (x 32 to 44 um), y 8 to 24 um
+   * - Around the descriptor RAMs (x 140 to 180 um, y 160 to 200 um)
+     - 337
+     - 160 on M6 (67 shorts, 67 spacing), 53 on M4, 42 on M2, 30 on M3
+   * - Elsewhere
+     - 57
+     - scattered, none above 13 in a 20 um bin
+
+Causes, read from the databases:
+
+* Cell density east of the capped box. ``3_place.odb`` holds 67% cell area in x 150 to 178 um, y 126 to 166 um
+  (1,120 um2), and the clock tree stage took it to 87% (``4_2_cts.odb``): 126.5 um2 of gate clones, 32.1 of
+  hold buffers, 42.8 of repair buffers, 14.1 of trim buffers. Bins of 4 um reach 98 to 105% along x 162 to
+  174 um. In the 10 x 8 um spot at x 164 to 174 um, y 142 to 150 um stand 115 cells of ``u_outq.front`` (117
+  SDFHx1 in all) and 47 ICGx4 clones of ``u_outq.g_front``. The cap of global placement kept the front
+  FIFO's box at 59% and sent the rest of the FIFO to the box's east edge, where nothing capped it.
+* M6 over the register files. Every pin of ``fakeregfile_128x64`` lies on its west edge on M4, and the macro
+  blocks M1 to M4, so the wires to the pins of a state RAM cross its neighbour on M5 and M6. The hot-spot
+  straps stand there on M6 0.288 um wide in pairs on a 1.08 um pitch (``flow/pdn.tcl``), leaving a 0.408 um
+  gap between pairs: about six M6 tracks of 0.064 um that the global router counts, of which a wire with its
+  spacing to both straps and the end-of-line keep-out uses about three.
+
+Both causes need a new global route, and the first a new placement: run 9.
+
+The routed extraction (``flow/route_extract.tcl``) wrote its log as ``logs/5_2_route.log``, the name of the
+detailed routing stage's log, and so replaced run 8b's log of the stage to iteration 12; the figures of that
+stage above were taken before. The extraction now writes ``5_2_extract.spef`` and its own log.
+
 Open after run 8
 ----------------
 

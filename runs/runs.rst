@@ -238,6 +238,15 @@ Runs
      - 1,408 after iteration 12 (M6 488, south-west state RAMs 510, one 10 x 8 um spot of u_outq 619)
      - 7,494 s, peak 43.4 GB; the router's later iterations (``route_end``) stopped after 764 s on DRT-1231 at two scan pins; the retry's first start failed on the escaped names (fixed, not run again)
      - layout_run8.rst
+   * - Run 8b, router's later iterations on the saved wires (stage ``route_end``, 14 threads, ed60df2)
+     - detailed routing saved (``5_2_route_end.odb``), not converging
+     - not measured
+     - not measured
+     - not measured
+     - 0 at global routing
+     - 2,654 read back after iteration 0, 2,372 after iteration 10 (x 160-180, y 140-160 um 1,060; south-west state RAMs 918, 542 of them on M6)
+     - 4,275 s, peak 42.7 GB; DRT-1231 on three scan pins, passed by two retries
+     - layout_run8.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

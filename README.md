@@ -70,7 +70,7 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
 - Hold: -12.03 ps at FF on the global routes, for the ECO; the tree's repair put 9,230 hold buffers in.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
 - Design review row T1 (staging capacity with interleaved connections) is open as a stated figure.
-- Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 17; one is shown by no port under the Interface rules).
+- Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 18 and a reading of the room terms, not a formal proof, bounds the waiting contexts at 23; one is shown by no port under the Interface rules).
 - Timing models: one clock-to-output arc, so the earliest arrival is not modelled.
 
 ## Tools
