@@ -11,6 +11,10 @@ set block [ord::get_db_block]
 # parasitics.
 grt::clear_route_guides
 puts "global routes after clearing: [grt::have_routes]"
+
+# Fill comes out before the parasitics are estimated: removed after, it left the estimator with invalid
+# parasitics, and repair_design stopped on EST-0104 (inconsistent parasitics state).
+remove_fillers
 estimate_parasitics -placement
 foreach corner $flow_corners {
   read_spef -corner $corner $build/5_2_route.spef
@@ -42,7 +46,6 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -116,7 +119,9 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0
-global_route -congestion_iterations 100 -verbose
+# The router sees the touched nets alone, not the wires of the others. On run 8b's ECO 2,700 nets left
+# one overflow on M6 after 100 rounds, so the detailed router takes what is left.
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl): on run 7 the first detailed
 # route held 40 GB of the machine's 47, and this session's timing data would come on top.
