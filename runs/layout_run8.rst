@@ -438,11 +438,12 @@ the second run). ``runs/trials/drc_summary.py`` on ``5_2_route_end_drc.rpt``:
 
 Causes, read from the databases:
 
-* Cell density east of the capped box. ``3_place.odb`` holds 67% cell area in x 150 to 178 um, y 126 to 166 um
+* Cell density east of the capped box. The cells of ``3_place.odb`` fill 67% of x 150 to 178 um, y 126 to 166 um
   (1,120 um2), and the clock tree stage took it to 87% (``4_2_cts.odb``): 126.5 um2 of gate clones, 32.1 of
-  hold buffers, 42.8 of repair buffers, 14.1 of trim buffers. Bins of 4 um reach 98 to 105% along x 162 to
-  174 um. In the 10 x 8 um spot at x 164 to 174 um, y 142 to 150 um stand 115 cells of ``u_outq.front`` (117
-  SDFHx1 in all) and 47 ICGx4 clones of ``u_outq.g_front``. The cap of global placement kept the front
+  hold buffers, 42.8 of repair buffers, 14.1 of trim buffers (``runs/trials/area_added.tcl``). Bins of 4 um
+  reach 98 to 105% along x 162 to 174 um on ``5_1_grt.odb``, and in the 10 x 8 um spot at x 164 to 174 um,
+  y 142 to 150 um stand 115 cells of ``u_outq.front`` (117 SDFHx1 in all) and 47 ICGx4 clones of
+  ``u_outq.g_front`` (``runs/trials/area_map.tcl``). The cap of global placement kept the front
   FIFO's box at 59% and sent the rest of the FIFO to the box's east edge, where nothing capped it.
 * M6 over the register files. Every pin of ``fakeregfile_128x64`` lies on its west edge on M4, and the macro
   blocks M1 to M4, so the wires to the pins of a state RAM cross its neighbour on M5 and M6. The hot-spot
@@ -455,6 +456,59 @@ Both causes need a new global route, and the first a new placement: run 9.
 The routed extraction (``flow/route_extract.tcl``) wrote its log as ``logs/5_2_route.log``, the name of the
 detailed routing stage's log, and so replaced run 8b's log of the stage to iteration 12; the figures of that
 stage above were taken before. The extraction now writes ``5_2_extract.spef`` and its own log.
+
+ECO on the routed wires
+-----------------------
+
+``flow/route_extract.tcl`` extracted ``5_2_route_end.odb`` (223 s) and ``flow/eco.tcl`` ran its repairs on that
+SPEF, with the placement estimate for the nets that the repairs change. Its first start stopped in
+``repair_design``::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 58 EST-0104
+
+The fill cells were removed after the parasitics had been estimated, which left the estimator with invalid
+parasitics. They now come out first. The second start repaired the design, legalized the new cells with every
+unchanged cell locked, and routed the 2,700 touched nets globally, but left one overflow on M6 after 100
+rounds and stopped on GRT-0116. The router sees the touched nets alone, not the wires of the other nets, and
+the overflowing cells have no capacity left at all. The ECO's global route now allows the congestion left after
+20 rounds and leaves it to the detailed router. The third start (scripts of c416003) ran in 1,194 s with a peak
+of 10.0 GB and wrote ``5_3_eco_grt.odb``, with three overflows (capacity 0 at x 166.4 um, y 145.4 and 150.5 um in
+the u_outq spot, and one at x 68.4 um, y 180.1 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (extracted wires, the flow's corners)
+     - Before the ECO
+     - After the repairs (changed nets on the placement estimate)
+   * - Setup at SS
+     - -50.77 ps (TNS -1,982.7 ps, 475 endpoints; worst ``u_desc_ram_0`` ``wdata_in[10]``, then ``reader_frame``
+       and ``outq_room``)
+     - +5.00 ps: 11 buffers inserted, 9 removed, 84 cells resized (72 of them to a faster threshold voltage)
+   * - Hold at SS and FF
+     - -7.13 and -17.85 ps (TNS -372.4 ps, 1,100 endpoints, scan inputs of ``u_outq.g_held``)
+     - +5.00 ps with 1,120 hold buffers
+   * - Slew (Liberty's 320 ps)
+     - 77 nets, worst 550.5 ps at the SE pins of ``u_outq.g_front`` gate clones
+     - 0, with 65 buffers and 9 cells resized
+   * - Legalization
+     - 
+     - 188,485 cells locked, 1,287 placed, largest move 9.7 um
+
+The slew misses come from the clock tree stage: each clone of a clock gate is joined to its gate's scan
+enable net, so the nets that the scan stage built for 32 loads carry up to about 40 gate clones more. The ECO
+repairs them, as the repair after global routing did not (39 left there).
+
+The extraction also showed that 1,670 nets of the scan enable tree carried no parasitics. The scan stage named
+each tree net as its buffer (``scan_en_tree_0_9``), and the SPEF reader took the net's nodes for pins of that
+instance::
+
+   [WARNING STA-1652] build/rge/5_2_route.spef line 574772, pin scan_en_tree_0_9:235 not found.
+
+The scan stage now names the nets ``scan_en_net_*``. That change runs the layout again from the scan stage, so
+it goes with run 9. The ECO's detailed route (``flow/eco_route.tcl``) needs the machine alone, and did not run
+while run 9 placed and routed globally.
 
 Open after run 8
 ----------------
