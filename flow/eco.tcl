@@ -109,13 +109,7 @@ foreach name [dict keys $touched] {
 puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
 
 # The global router takes only the nets without wires, with the settings of the global routing stage.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0
+source flow/route_layers.tcl
 global_route -congestion_iterations 100 -verbose
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl): on run 7 the first detailed

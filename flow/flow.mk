@@ -122,7 +122,7 @@ clock-report: $(FLOW_BUILD)/4_2_cts.odb
 	@DB=$(FLOW_BUILD)/4_2_tree.odb FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" openroad -no_init -exit scripts/clock_report.tcl
 
 # global routing and repair on its estimate
-$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/4_2_cts.odb flow/global_route.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/4_2_cts.odb flow/global_route.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/global_route.sha256
 	$(call openroad_stage,flow/global_route.tcl,$@)
 
@@ -145,7 +145,7 @@ $(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route_end.odb flow/r
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route_end.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route_end.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
 

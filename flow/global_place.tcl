@@ -5,8 +5,13 @@ open_database $build/2_3_scan.odb
 # y 120 um to the core's top edge), and the clock tree and repairs took that box to 88% by global
 # routing, where the detailed router did not converge (runs/layout_run7.rst). The box is capped for
 # global placement as the band is (flow/floorplan.tcl); the detailed placement stage deletes the cap.
+# In run 8b the placer moved the cells that the cap kept out to its east edge: x 150 to 178 um, y 126
+# to 166 um held 67% cell area after placement and 87% after the clock tree (126.5 um2 of gate clones,
+# 32 of hold buffers, 43 of repair buffers and 14 of trim buffers on 1,120 um2), and 1,060 of the
+# 2,372 violations that the detailed router left (runs/layout_run8.rst, section Later iterations on the
+# saved wires). The box now reaches x 180 um, east of the descriptor RAMs.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-create_blockage -region [list 40.0 120.0 153.0 [expr {[[[ord::get_db_block] getCoreArea] yMax] / double($dbu)}]] \
+create_blockage -region [list 40.0 120.0 180.0 [expr {[[[ord::get_db_block] getCoreArea] yMax] / double($dbu)}]] \
   -max_density $band_max_density
 
 # Timing-driven alone: the routability mode inflated cells without reaching its target, and routed

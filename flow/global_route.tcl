@@ -39,22 +39,7 @@ foreach net [sta::find_all_clk_nets] {
 }
 puts "clock trunk nets with the double rule: $trunk"
 
-# With 25% held back on every layer, two overflows on M4 at u_stage_ram_0's pin edge never cleared in
-# 100 rounds, so M4 and above held back 12%. The first detailed route at 12% everywhere left most of its
-# violations on M2 and M3 (end-of-line keep-out, shorts), where global routing had used 50% and 55%:
-# those two layers hold back more.
-# Run 7 (7,712 more flops, most in u_outq's front FIFO west of the descriptor RAMs) overflowed at 12%:
-# 646 after ten rounds, 561 of them between x 140 and 180 um in the north band, where the macros block
-# M1 to M4 and the traffic between the west logic and the east RAMs and ports crosses on M6. M4 now
-# holds back 5% and M5 to M7 nothing; with the narrowed trunk rule that routed without overflow
-# (runs/layout_run7.rst, section Global routing).
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0
+source flow/route_layers.tcl
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
