@@ -13,7 +13,7 @@ grt::clear_route_guides
 puts "global routes after clearing: [grt::have_routes]"
 estimate_parasitics -placement
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/5_2_extract.spef
 }
 
 proc report_slack {label} {

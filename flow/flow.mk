@@ -142,10 +142,10 @@ route: $(FLOW_BUILD)/5_2_route_end.odb
 
 # timing and electrical repair on the routed database, with the extracted wires
 $(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route_end.odb flow/route_extract.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
+$(FLOW_BUILD)/5_2_extract.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route_end.odb $(FLOW_BUILD)/5_2_route.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route_end.odb $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
 
