@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_database $build/5_2_route_end.odb
+open_database $build/5_2_route.odb
 
 set block [ord::get_db_block]
 

@@ -28,7 +28,7 @@ check_placement -verbose
 global_connect
 
 # The detailed router can stop on pins without an access point on the wires that it keeps
-# (flow/route_retry.tcl). It ends after its iteration 8, for the same reason as flow/route_end.tcl.
+# (flow/route_retry.tcl). It ends after its iteration 8 so that the stage ends inside a session.
 source flow/route_retry.tcl
 set_thread_count 14
 route_with_retries $build/logs/5_3_eco.log $build/reports/5_3_eco_drc.rpt 8

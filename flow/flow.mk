@@ -133,19 +133,14 @@ $(eval $(call content_stamp,detail_route,$(FLOW_BUILD)/5_1_grt.odb flow/detail_r
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/detail_route.sha256
 	$(call openroad_stage,flow/detail_route.tcl,$@)
 
-# the router's later iterations on the saved wires
-$(eval $(call content_stamp,route_end,$(FLOW_BUILD)/5_2_route.odb flow/route_end.tcl flow/route_retry.tcl $(FLOW_COMMON)))
-$(FLOW_BUILD)/5_2_route_end.odb: $(FLOW_BUILD)/stamps/route_end.sha256
-	$(call openroad_stage,flow/route_end.tcl,$@)
-
-route: $(FLOW_BUILD)/5_2_route_end.odb
+route: $(FLOW_BUILD)/5_2_route.odb
 
 # timing and electrical repair on the routed database, with the extracted wires
-$(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route_end.odb flow/route_extract.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route.odb flow/route_extract.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_2_extract.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route_end.odb $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
 

@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_database $build/5_2_route_end.odb
+open_database $build/5_2_route.odb
 
 # Extraction drops the router's patches, so it runs in a session of its own and the ECO reads its SPEF.
 # Its log is 5_2_extract.log: as 5_2_route.spef it wrote 5_2_route.log over the detailed routing log.

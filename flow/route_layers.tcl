@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M7 0
 # Over the two-port register files the hot-spot straps (flow/pdn.tcl) stand on M6 0.288 um wide in
 # pairs on a 1.08 um pitch, which leaves a 0.408 um gap: about six M6 tracks that the global router
 # counts as free, of which a wire with its spacing to both straps and the end-of-line keep-out can use
-# about three. Run 8b's detailed router left 844 of its 2,372 violations on M6 after route_end, 658 of
+# about three. Run 8b's detailed router left 844 of its 2,372 violations on M6 after its later iterations, 658 of
 # them over u_reassembly.u_state_ram_0 and u_splitter.u_state_ram_2 and over the descriptor RAMs
 # (runs/layout_run8.rst, section Later iterations on the saved wires). M6 over each register file and
 # its 1 um halo holds back half.
