@@ -96,7 +96,9 @@ while {[llength $loads] > 32} {
   set next {}
   for {set first 0} {$first < [llength $loads]} {incr first 32} {
     set buffer [odb::dbInst_create $block $tree_buffer scan_en_tree_${level}_[expr {$first / 32}]]
-    set net [odb::dbNet_create $block scan_en_tree_${level}_[expr {$first / 32}]]
+    # The net must not share the buffer's name: the SPEF reader takes scan_en_tree_0_9:235 as pin 235
+    # of the instance, and dropped those nets' parasitics on run 8b.
+    set net [odb::dbNet_create $block scan_en_net_${level}_[expr {$first / 32}]]
     foreach iterm [lrange $loads $first [expr {$first + 31}]] {
       $iterm disconnect
       $iterm connect $net
