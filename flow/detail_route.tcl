@@ -19,10 +19,11 @@ global_connect
 # Detailed routing is the longest stage and runs alone, so it takes fourteen threads. The router writes
 # nothing before its end and cannot take up its schedule again from saved wires: on run 8b's wires saved
 # after iteration 12 (1,408 violations) it began again with a first pass and read 2,654, and eleven more
-# iterations left 2,372. So it runs to convergence in one stage, bounded at 30 iterations (run 8b took 9 to
-# 16 minutes an iteration late in the run) so that the stage ends inside a session.
+# iterations left 2,372. So it runs to convergence in one stage, bounded after iteration 20 (run 8b took
+# two hours to iteration 12 and 9 to 16 minutes an iteration after it), so that the stage, the ECO and
+# the sign-off run fit in a session.
 set_thread_count 14
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 30 -or_seed 1 -verbose 1
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
 # ASAP7 has no antenna rules, so this finds nothing and is kept as a record.
 check_antennas -report_file $build/reports/5_2_antennas.txt
 
