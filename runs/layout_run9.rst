@@ -38,3 +38,38 @@ Cell area by box after legalization (``runs/trials/box_area.tcl`` on ``3_place.o
      - 64.6%
 
 Global placement took 2,075 s, and the placement repair ended at +0.47 ps with ideal clocks (run 8b +0.05 ps).
+
+Clock tree
+----------
+
+The tree stage (3,123 s, 8 threads) cloned the 448 gates into 7,603 and grouped the 975 ungated registers in
+143 groups. ``scripts/clock_report.tcl`` on the tree before repair (``4_2_tree.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spread at FF (bar 46 ps)
+     - Worst clock slew at TT (bar 60 ps)
+     - Class means at FF (gated, ungated, SRAMs)
+     - After the tree's repair
+   * - 8b
+     - 38.5 ps
+     - 43.5 ps
+     - 291.9, 295.6, 302.6 ps (SS)
+     - setup -57.3 ps, hold +3.64 ps, 9,230 hold buffers
+   * - 9
+     - 32.9 ps, pass
+     - 43.2 ps, pass
+     - 281.2, 285.1, 292.3 ps
+     - setup -7.16 ps, hold +2.39 ps, 9,122 hold buffers
+
+At SS the spread is 50.0 ps and 268 pins exceed 60 ps of slew (63.9 ps worst); the bars apply at FF and TT.
+
+Cell area by box on ``4_2_cts.odb`` (``runs/trials/box_area.tcl``): the front FIFO's box 77.0% (run 8b 76.0%),
+east of it 80.1% (89.7%), south of it 69.3% (69.4%). The tree still adds most where the front FIFO's registers
+stand. In x 160 to 170 um, y 130 to 140 um, inside the capped box, placement left 60.6% and the tree stage added
+17.5 points of gate clones and 14.5 of buffers (``runs/trials/area_added.tcl``): 57 clones of ``u_outq.g_front``
+serve 124 front FIFO registers there. Each FIFO entry's gate drives registers spread over the whole box by bit,
+so the 32 um span of a clone's group leaves few registers to a clone (6.6 on average over the block, against
+16 allowed).
