@@ -56,7 +56,7 @@ The tree stage (3,123 s, 8 threads) cloned the 448 gates into 7,603 and grouped 
    * - 8b
      - 38.5 ps
      - 43.5 ps
-     - 291.9, 295.6, 302.6 ps (SS)
+     - 291.9, 295.6, 302.6 ps
      - setup -57.3 ps, hold +3.64 ps, 9,230 hold buffers
    * - 9
      - 32.9 ps, pass
