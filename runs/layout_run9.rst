@@ -73,3 +73,31 @@ stand. In x 160 to 170 um, y 130 to 140 um, inside the capped box, placement lef
 serve 124 front FIFO registers there. Each FIFO entry's gate drives registers spread over the whole box by bit,
 so the 32 um span of a clone's group leaves few registers to a clone (6.6 on average over the block, against
 16 allowed).
+
+Global routing
+--------------
+
+The global routing stage (2,000 s, peak 9.1 GB) routed without overflow after its extra rounds, with 36.6% of
+the resources (run 8b 36.3%). Usage by layer: M2 56.0%, M3 58.0%, M4 47.9%, M5 28.8%, M6 20.9%, M7 10.1%
+(run 8b 55.8%, 57.7%, 47.8%, 28.6%, 20.3%, 10.1%), so holding back M6 over the register files moved little
+traffic. Timing on the global routes after the stage's repairs, at the flow's corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF, before hold repair
+     - Slew misses (Liberty's 320 ps)
+   * - 8b
+     - -2.97 ps (TNS -9.6 ps)
+     - -12.03 ps (TNS -68.9 ps)
+     - 39
+   * - 9
+     - +3.55 ps (``outq_room``)
+     - -8.37 ps (TNS -39.2 ps)
+     - 70, worst 380.3 ps at SE pins of ``u_outq.front`` registers
+
+The slew misses are on nets of the scan enable tree that reach the front FIFO's registers and their gate
+clones. They and hold are left for the ECO on the extracted wires, which repaired 77 such nets on run 8b.
+Detailed routing of run 9 starts the next session, since it needs the machine alone for two to four hours.
