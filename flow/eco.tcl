@@ -1,7 +1,7 @@
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_database $build/5_2_route_end.odb
+open_database $build/5_2_route.odb
 
 set block [ord::get_db_block]
 
@@ -17,7 +17,7 @@ puts "global routes after clearing: [grt::have_routes]"
 remove_fillers
 estimate_parasitics -placement
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/5_2_extract.spef
 }
 
 proc report_slack {label} {
@@ -112,13 +112,8 @@ foreach name [dict keys $touched] {
 puts "nets touched by the ECO: [dict size $touched], wires removed: $destroyed"
 
 # The global router takes only the nets without wires, with the settings of the global routing stage.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.05
-set_global_routing_layer_adjustment M5 0
-set_global_routing_layer_adjustment M6 0
-set_global_routing_layer_adjustment M7 0
+source flow/route_layers.tcl
+
 # The router sees the touched nets alone, not the wires of the others. On run 8b's ECO 2,700 nets left
 # one overflow on M6 after 100 rounds, so the detailed router takes what is left.
 global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose

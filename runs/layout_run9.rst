@@ -1,0 +1,103 @@
+Run 9: the front FIFO's cap to x 180 um, and M6 held back over the register files
+==================================================================================
+
+Run 8b's detailed router did not converge. After its later iterations it left 2,372 violations, 1,060 of them
+east of the front FIFO's capped box and 918 over the south-west state RAMs, most of those on M6
+(``layout_run8.rst``, section Later iterations on the saved wires). Run 9 takes the same frozen RTL, outline,
+floorplan and grid from the scan stage on, with three changes:
+
+* ``flow/global_place.tcl`` caps the box x 40 to 180 um, y 120 um to the core's top edge (it ended at x 153 um),
+  so the front FIFO's cells that the cap pushed out no longer gather on its east edge.
+* ``flow/route_layers.tcl``, sourced by global routing and the ECO, holds back half of M6 over each
+  two-port register file and its 1 um halo, where the hot-spot straps leave a 0.408 um gap in each 1.08 um pitch.
+* ``flow/scan.tcl`` names the scan enable tree's nets ``scan_en_net_*``, apart from their buffers, so that
+  their parasitics are read.
+
+Detailed routing now runs in one stage to convergence, ending after iteration 20 at most, since the router on
+saved wires begins its schedule again.
+
+Placement
+---------
+
+Cell area by box after legalization (``runs/trials/box_area.tcl`` on ``3_place.odb``, the same netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Run 8b
+     - Run 9
+   * - Front FIFO, x 40 to 150 um, y 120 um to the top
+     - 59.4%
+     - 59.8%
+   * - East of it, x 150 to 178 um, y 126 to 166 um
+     - 68.3%
+     - 59.4%
+   * - South of the front box, x 40 to 153 um, y 50 to 120 um
+     - 64.8%
+     - 64.6%
+
+Global placement took 2,075 s, and the placement repair ended at +0.47 ps with ideal clocks (run 8b +0.05 ps).
+
+Clock tree
+----------
+
+The tree stage (3,123 s, 8 threads) cloned the 448 gates into 7,603 and grouped the 975 ungated registers in
+143 groups. ``scripts/clock_report.tcl`` on the tree before repair (``4_2_tree.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spread at FF (bar 46 ps)
+     - Worst clock slew at TT (bar 60 ps)
+     - Class means at FF (gated, ungated, SRAMs)
+     - After the tree's repair
+   * - 8b
+     - 38.5 ps
+     - 43.5 ps
+     - 291.9, 295.6, 302.6 ps
+     - setup -57.3 ps, hold +3.64 ps, 9,230 hold buffers
+   * - 9
+     - 32.9 ps, pass
+     - 43.2 ps, pass
+     - 281.2, 285.1, 292.3 ps
+     - setup -7.16 ps, hold +2.39 ps, 9,122 hold buffers
+
+At SS the spread is 50.0 ps and 268 pins exceed 60 ps of slew (63.9 ps worst); the bars apply at FF and TT.
+
+Cell area by box on ``4_2_cts.odb`` (``runs/trials/box_area.tcl``): the front FIFO's box 77.0% (run 8b 76.0%),
+east of it 80.1% (89.7%), south of it 69.3% (69.4%). The tree still adds most where the front FIFO's registers
+stand. In x 160 to 170 um, y 130 to 140 um, inside the capped box, placement left 60.6% and the tree stage added
+17.5 points of gate clones and 14.5 of buffers (``runs/trials/area_added.tcl``): 57 clones of ``u_outq.g_front``
+serve 124 front FIFO registers there. Each FIFO entry's gate drives registers spread over the whole box by bit,
+so the 32 um span of a clone's group leaves few registers to a clone (6.6 on average over the block, against
+16 allowed).
+
+Global routing
+--------------
+
+The global routing stage (2,000 s, peak 9.1 GB) routed without overflow after its extra rounds, with 36.6% of
+the resources (run 8b 36.3%). Usage by layer: M2 56.0%, M3 58.0%, M4 47.9%, M5 28.8%, M6 20.9%, M7 10.1%
+(run 8b 55.8%, 57.7%, 47.8%, 28.6%, 20.3%, 10.1%), so holding back M6 over the register files moved little
+traffic. Timing on the global routes after the stage's repairs, at the flow's corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF, before hold repair
+     - Slew misses (Liberty's 320 ps)
+   * - 8b
+     - -2.97 ps (TNS -9.6 ps)
+     - -12.03 ps (TNS -68.9 ps)
+     - 39
+   * - 9
+     - +3.55 ps (``outq_room``)
+     - -8.37 ps (TNS -39.2 ps)
+     - 70, worst 380.3 ps at SE pins of ``u_outq.front`` registers
+
+The slew misses are on nets of the scan enable tree that reach the front FIFO's registers and their gate
+clones. They and hold are left for the ECO on the extracted wires, which repaired 77 such nets on run 8b.
+Detailed routing of run 9 starts the next session, since it needs the machine alone for two to four hours.
