@@ -247,6 +247,24 @@ Runs
      - 2,654 read back after iteration 0, 2,372 after iteration 10 (x 160-180, y 140-160 um 1,060; south-west state RAMs 918, 542 of them on M6)
      - 4,275 s, peak 42.7 GB; DRT-1231 on three scan pins, passed by two retries
      - layout_run8.rst
+   * - Run 8b, ECO on the extracted wires of ``5_2_route_end.odb`` (c416003)
+     - ECO repairs and global route of the touched nets (``5_3_eco_grt.odb``)
+     - -50.77 before, +5.00 after (changed nets on the placement estimate)
+     - -1,982.7 before, 0 after
+     - -17.85 at FF before, +5.00 after with 1,120 hold buffers
+     - 3 left to the detailed router (two in the u_outq spot)
+     - 77 slew misses before, 0 after
+     - 1,287 cells placed, 188,485 locked
+     - layout_run8.rst
+   * - Run 9, front FIFO's cap to x 180 um, M6 held back over the register files (8c41712 to 7adac7e)
+     - global routing (``5_1_grt.odb``)
+     - +3.55 after the stage's repairs; -7.16 after the tree's repair
+     - 0
+     - -8.37 at FF before hold repair (TNS -39.2); the tree: spread 32.9 ps at FF, slew 43.2 ps at TT
+     - 0
+     - not run; 70 slew misses on the scan enable tree
+     - east of the front box 59.4% placed, 80.1% with the tree (8b 68.3%, 89.7%)
+     - layout_run9.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
