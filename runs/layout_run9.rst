@@ -101,3 +101,6 @@ traffic. Timing on the global routes after the stage's repairs, at the flow's co
 The slew misses are on nets of the scan enable tree that reach the front FIFO's registers and their gate
 clones. They and hold are left for the ECO on the extracted wires, which repaired 77 such nets on run 8b.
 Detailed routing of run 9 starts the next session, since it needs the machine alone for two to four hours.
+
+``runs/grt_run9.png`` shows the block on its global routes (``scripts/layout_picture.tcl`` and
+``scripts/layout_picture.py`` on ``5_1_grt.odb``): macros purple, registers green, buffers orange, logic blue.

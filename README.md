@@ -6,22 +6,22 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![placed block of run 8b on its global routes, in the fixed outline: macros purple, registers green, buffers orange, logic blue](runs/grt_run8b.png)
+![placed block of run 9 on its global routes, in the fixed outline: macros purple, registers green, buffers orange, logic blue](runs/grt_run9.png)
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
-T3 passes its function checks. Its layout (run 8b) in the fixed outline passes the clock report before repair
-with a tree that hangs no buffers below the gate clones, and routes globally without overflow with setup at
--2.97 ps after repair. Its detailed routing, run a second time without a stop, reached 1,038 violations after
-its sixteenth iteration in three hours and then gained about 5% an iteration, so it was stopped; the stage now
-saves its database after iteration 12 (1,408 violations, `5_2_route.odb`) and a stage of its own
-(`route_end`) takes the router on from the saved wires. Its first start stopped on two scan pins without an
-access point (DRT-1231); it now removes those nets' wires and runs again, which has not run yet. That stage, the ECO, the final database, the views and a
-whole `signoff run` of this layout have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL
-(commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
+T3 passes its function checks. Run 8b's detailed routing did not converge: the router, taken on from its
+saved wires, left 2,372 violations, 1,060 of them east of the front FIFO's capped box (cell density, 87% with the
+clock tree) and 918 over the south-west state RAMs (M6 between the hot-spot straps). The ECO on its extracted
+wires took setup from -50.77 to +5.00 ps and hold to +5.00 ps. Run 9 caps the front FIFO's box to x 180 um and
+holds back M6 over the register files for the global router. Its tree passes the clock report before repair
+(spread 32.9 ps at FF, slew 43.2 ps at TT), and it routes globally without overflow with setup at +3.55 ps after
+repair. Its detailed routing, the ECO, the final database, the views and a whole `signoff run` have not been run.
+The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL (commit
+38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
-40fd519 (mutants) and run 8b (`runs/layout_run8.rst`, flow scripts of commit b441df9), unless a row names another
-source.
+40fd519 (mutants), run 9 (`runs/layout_run9.rst`, flow scripts of commit 7adac7e) and run 8b
+(`runs/layout_run8.rst`), unless a row names another source.
 
 ## RTL freeze
 
@@ -39,9 +39,9 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | -2.97 ps on the global routes after their repair (TNS -9.6 ps, `outq_room` and six credit counters); -57.3 ps after the clock tree's repair on the placement estimate | run 8b | open |
-| Hold, both modes, SS, TT and FF | closed | -12.03 ps at FF on the global routes (TNS -68.9 ps, no hold repair in that stage); +3.64 ps after the tree's repair with 9,230 hold buffers | run 8b | open until routed |
-| Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 38.5 ps at FF, 42.7 ps at TT over 51,301 register and SRAM pins; worst slew 43.5 ps at TT | run 8b, `scripts/clock_report.tcl` | met before repair |
+| Core clock | 943 ps at SS, WNS >= 0 | +3.55 ps on the global routes after their repair (`outq_room`); -7.16 ps after the clock tree's repair on the placement estimate. Run 8b on its extracted, unconverged routes: -50.77 ps, +5.00 ps after the ECO's repairs | run 9; run 8b ECO | open until routed |
+| Hold, both modes, SS, TT and FF | closed | -8.37 ps at FF on the global routes (TNS -39.2 ps, no hold repair in that stage); +2.39 ps after the tree's repair with 9,122 hold buffers | run 9 | open until routed |
+| Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.9 ps at FF, 39.2 ps at TT over 51,301 register and SRAM pins; worst slew 43.2 ps at TT | run 9, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
 | Testbench | every run passes | 12 runs, 16 of 16 items, `descriptor_density` among them; `make admission` passes every stream | eebc2f5 | met |
 | Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | eebc2f5 | met |
@@ -54,20 +54,20 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | global routing: no overflow, 36.3% of the resources; detailed routing saved after iteration 12 with 1,408 violations (M6 488; the south-west register files 510; one 10 x 8 um spot of u_outq 619); the router run without a stop had 1,038 after 16 iterations (three hours), 375 of them on M6 | run 8b; detailed routing with the scripts of 27c4a20 | open |
+| Routing, DRC, LVS | clean | run 9: global routing without overflow, 36.6% of the resources; detailed routing not run. Run 8b: 2,372 violations after the router's later iterations on its saved wires (1,060 east of the front FIFO's box, 918 over the south-west state RAMs, 844 on M6) | run 9; run 8b | open |
 | Power | figure | 156.5 mW on the power virus, first layout (SRAMs 107.4 mW) | `runs/signoff_first.rst` | figure of an old RTL |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Layout: run 8b's detailed routing goes on from its saved database (`make route`, stage `route_end`); the
-  remaining violations slowed the router (5% an iteration at about 1,000, a third of them on M6);
-  the ECO, the final database, GDS, views, IR maps under the power virus and the whole sign-off run are not done
-  (`runs/layout_run8.rst`).
-- Setup: -2.97 ps on run 8b's global routes (`outq_room` and credit counters), for the ECO on extracted wires.
-  The clone enables, the worst endpoints after the tree's repair, carry about twice as many clones as in run 7.
-- Hold: -12.03 ps at FF on the global routes, for the ECO; the tree's repair put 9,230 hold buffers in.
+- Layout: run 9's detailed routing (`make route`, to convergence or iteration 20), the ECO, the final database,
+  GDS, views, IR maps under the power virus and the whole sign-off run are not done (`runs/layout_run9.rst`).
+  Run 8b's routing did not converge (`runs/layout_run8.rst`).
+- Setup +3.55 ps and hold -8.37 ps at FF on run 9's global routes, and 70 slew misses on the scan enable tree,
+  for the ECO on the extracted wires.
+- The gate clones add up to 17 points of cell area where the front FIFO's registers stand, since each entry's
+  registers spread over the box and a clone serves 6.6 registers on average.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
 - Design review row T1 (staging capacity with interleaved connections) is open as a stated figure.
 - Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 18 and a reading of the room terms, not a formal proof, bounds the waiting contexts at 23; one is shown by no port under the Interface rules).
@@ -96,6 +96,7 @@ placement (about 40 minutes, its two timing-driven repairs of 170,000 nets) is m
 The RTL of this README's freeze has 7,712 more flops, and its global placement took 2,500 s in run 7, against
 2,421 s for run 6. Each part of `make ci` was run on this RTL with the scripts as committed here, in the working build and not from a clean checkout
 (function checks, residue sizes, four-state reset, early sign-off, floorplan and chain checks), and all passed.
+The CI of commit 138d6a5 passed in 2,564 s.
 `make admission` (the admission streams and the listed descriptor density scenario) runs outside CI.
 
 ## Layout of the repository
