@@ -507,8 +507,16 @@ instance::
    [WARNING STA-1652] build/rge/5_2_route.spef line 574772, pin scan_en_tree_0_9:235 not found.
 
 The scan stage now names the nets ``scan_en_net_*``. That change runs the layout again from the scan stage, so
-it goes with run 9. The ECO's detailed route (``flow/eco_route.tcl``) needs the machine alone, and did not run
-while run 9 placed and routed globally.
+it goes with run 9.
+
+The ECO's detailed route (``flow/eco_route.tcl``, ending after iteration 8) ran alone once run 9 had routed
+globally, to try the stage's script on this size. It read 22,293 violations after its iteration 0 and 4,854 after
+iteration 1, then stopped on DRT-1231 at a D pin (``u_reassembly.g_store[0].stored[250]``), which the retry
+passed. The second start read 27,154 after iteration 0 and ended at 5,898 after iteration 8. The stage took
+4,307 s with a peak of 43.7 GB. On its extracted wires setup is -291.81 ps at SS (TNS -6,133 ps), all of the
+worst endpoints at ``wdata_in`` of ``u_outq.u_desc_ram_0``, whose west-edge pins the rerouted nets reach among
+the violations, and hold -0.04 ps at FF. An ECO route on a base that has not converged makes it worse, so
+run 8b goes no further; the final stage was not run on it.
 
 Open after run 8
 ----------------

@@ -256,6 +256,15 @@ Runs
      - 77 slew misses before, 0 after
      - 1,287 cells placed, 188,485 locked
      - layout_run8.rst
+   * - Run 8b, the ECO's detailed route (``5_3_eco.odb``, c416003)
+     - ECO route to iteration 8, base not converged
+     - -291.81 (``u_desc_ram_0`` ``wdata_in``)
+     - -6,133
+     - -0.04 at FF
+     - 
+     - 5,898 after iteration 8 (22,293 after iteration 0); one DRT-1231 passed by the retry
+     - 4,307 s, peak 43.7 GB
+     - layout_run8.rst
    * - Run 9, front FIFO's cap to x 180 um, M6 held back over the register files (8c41712 to 7adac7e)
      - global routing (``5_1_grt.odb``)
      - +3.55 after the stage's repairs; -7.16 after the tree's repair
