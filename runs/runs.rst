@@ -261,7 +261,7 @@ Runs
      - -291.81 (``u_desc_ram_0`` ``wdata_in``)
      - -6,133
      - -0.04 at FF
-     - 
+     - not measured
      - 5,898 after iteration 8 (22,293 after iteration 0); one DRT-1231 passed by the retry
      - 4,307 s, peak 43.7 GB
      - layout_run8.rst
