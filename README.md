@@ -12,7 +12,8 @@ The block is **not signed off**. The RTL after the fixes of the descriptor densi
 T3 passes its function checks. Run 8b's detailed routing did not converge: the router, taken on from its
 saved wires, left 2,372 violations, 1,060 of them east of the front FIFO's capped box (cell density, 87% with the
 clock tree) and 918 over the south-west state RAMs (M6 between the hot-spot straps). The ECO on its extracted
-wires took setup from -50.77 to +5.00 ps and hold to +5.00 ps. Run 9 caps the front FIFO's box to x 180 um and
+wires took setup from -50.77 to +5.00 ps and hold to +5.00 ps, but its detailed route on that unconverged base
+ended at 5,898 violations and -291.81 ps, so run 8b goes no further. Run 9 caps the front FIFO's box to x 180 um and
 holds back M6 over the register files for the global router. Its tree passes the clock report before repair
 (spread 32.9 ps at FF, slew 43.2 ps at TT), and it routes globally without overflow with setup at +3.55 ps after
 repair. Its detailed routing, the ECO, the final database, the views and a whole `signoff run` have not been run.
@@ -39,7 +40,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | +3.55 ps on the global routes after their repair (`outq_room`); -7.16 ps after the clock tree's repair on the placement estimate. Run 8b on its extracted, unconverged routes: -50.77 ps, +5.00 ps after the ECO's repairs | run 9; run 8b ECO | open until routed |
+| Core clock | 943 ps at SS, WNS >= 0 | +3.55 ps on the global routes after their repair (`outq_room`); -7.16 ps after the clock tree's repair on the placement estimate. Run 8b on its extracted, unconverged routes: -50.77 ps, +5.00 ps after the ECO's repairs, -291.81 ps after the ECO's detailed route (`u_desc_ram_0` data pins) | run 9; run 8b ECO | open until routed |
 | Hold, both modes, SS, TT and FF | closed | -8.37 ps at FF on the global routes (TNS -39.2 ps, no hold repair in that stage); +2.39 ps after the tree's repair with 9,122 hold buffers | run 9 | open until routed |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.9 ps at FF, 39.2 ps at TT over 51,301 register and SRAM pins; worst slew 43.2 ps at TT | run 9, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
@@ -50,7 +51,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 70 for two interleaved (row T1, stated); drains 132 cycles after a 150-cycle stall | eebc2f5, bench | met, T1 open as a figure |
 | Utilization | 56% at the start | 59.43% of synthesized cells, taps and macros in the fixed outline | run 7, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
-| Scan | 16 chains within 5% | 3,205 or 3,206 flops (0.03%), each ending through one buffer | run 7, chain check | met at stitching |
+| Scan | 16 chains within 5% | 3,205 or 3,206 flops (0.03%), each ending through one buffer | run 9, chain check | met at stitching |
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
