@@ -100,6 +100,44 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# Nets that the detailed router left with violations lose their wires too, so that the ECO's router takes
+# them again from new guides instead of from wires that twenty iterations did not mend (run 9: ten M3
+# spacing and short violations between signal wires and the supply via stacks). The violation report of
+# the detailed routing stage names them; a report that is missing or a violation without its sources
+# stops the stage.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  if {![file exists $report]} {
+    error "no violation report $report"
+  }
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set violations [regexp -all {violation type:} $text]
+  set sources [regexp -all -line {^\s*srcs:} $text]
+  if {$violations != $sources} {
+    error "$report: $violations violations, $sources source lines"
+  }
+  set nets {}
+  foreach {token name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "$report names a net that the database does not hold: $name"
+    }
+    if {![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  puts "violations left by detailed routing: $violations, on [llength [lsort -unique $nets]] signal nets"
+  return [lsort -unique $nets]
+}
+foreach name [violation_nets $build/reports/5_2_route_drc.rpt] {
+  dict set touched $name 1
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -140,7 +140,7 @@ $(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route.odb flow/route
 $(FLOW_BUILD)/5_2_extract.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/reports/5_2_route_drc.rpt $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	$(call openroad_stage,flow/eco.tcl,$@)
 

@@ -100,7 +100,101 @@ traffic. Timing on the global routes after the stage's repairs, at the flow's co
 
 The slew misses are on nets of the scan enable tree that reach the front FIFO's registers and their gate
 clones. They and hold are left for the ECO on the extracted wires, which repaired 77 such nets on run 8b.
-Detailed routing of run 9 starts the next session, since it needs the machine alone for two to four hours.
+Detailed routing of run 9 started the next session, alone on the machine.
 
 ``runs/grt_run9.png`` shows the block on its global routes (``scripts/layout_picture.tcl`` and
 ``scripts/layout_picture.py`` on ``5_1_grt.odb``): macros purple, registers green, buffers orange, logic blue.
+
+Detailed routing
+----------------
+
+``make route`` on run 9's global routes (``flow/detail_route.tcl`` of commit 7adac7e, 14 threads, seed 1,
+alone on the machine) ran all 21 iterations, 0 to 20, in 8,231 s with a peak of 43.5 GB, and wrote
+``5_2_route.odb`` with 10 violations. Violations after each iteration and its minutes, against run 8b (whose
+router was stopped in iteration 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 8b
+     - Run 9
+     - Minutes, run 9
+   * - 0
+     - 125,622
+     - 122,213
+     - 18.1
+   * - 1
+     - 42,783
+     - 38,405
+     - 18.2
+   * - 2
+     - 40,724
+     - 35,176
+     - 16.3
+   * - 3
+     - 9,310
+     - 5,047
+     - 10.6
+   * - 4
+     - 6,088
+     - 2,093
+     - 4.9
+   * - 5
+     - 4,562
+     - 1,322
+     - 3.2
+   * - 6
+     - 3,943
+     - 962
+     - 2.8
+   * - 7
+     - 3,501
+     - 688
+     - 2.6
+   * - 8
+     - 3,211
+     - 606
+     - 3.2
+   * - 9
+     - 2,959
+     - 422
+     - 3.7
+   * - 10
+     - 2,176
+     - 222
+     - 4.1
+   * - 11
+     - 1,795
+     - 168
+     - 4.6
+   * - 12
+     - 1,408
+     - 136
+     - 3.5
+   * - 13
+     - 1,210
+     - 106
+     - 5.2
+   * - 14
+     - 1,090
+     - 69
+     - 3.7
+   * - 15
+     - 1,038
+     - 29
+     - 5.0
+   * - 16 to 20
+     - not run
+     - 24, 23, 23, 10, 10
+     - 4.0, 5.5, 2.6, 3.2, 0.1
+
+From iteration 3 on, run 9 held a quarter to a tenth of run 8b's violations. The ten left are on M3, all
+between a signal wire and a VDD or VSS via stack of the grid (eight spacing, two shorts), at nine signal nets
+in x 51 to 138 um, y 129 to 200 um, inside or beside the front FIFO's box. Wire length 2,128,378 um (M2
+279,407, M3 654,878, M4 541,956, M5 345,849, M6 205,128, M7 101,157), 2,804,097 vias.
+
+The ECO stage now takes those nets' wires away as well (``flow/eco.tcl``, from the stage's violation report),
+so that its router routes them again from new guides rather than from wires that twenty iterations did not
+mend. Its parse stops the stage on a missing report, a violation without its sources and a net that the
+database does not hold; each of the three was seen to stop it on a doctored copy of run 9's report.
