@@ -15,6 +15,11 @@ proc report_slack {label} {
   report_tns -min
 }
 
+# wires of the nets that an earlier session of this stage found at pins without access
+source flow/route_retry.tcl
+set access_list $build/reports/5_3_eco_access_nets.txt
+remove_listed_wires $access_list
+
 # fill and the router again
 set fillers {}
 foreach vt $threshold_voltages {
@@ -27,11 +32,10 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# The detailed router can stop on pins without an access point on the wires that it keeps
-# (flow/route_retry.tcl). It ends after its iteration 8 so that the stage ends inside a session.
-source flow/route_retry.tcl
+# One detailed_route a session (flow/route_retry.tcl). It ends after its iteration 8 so that the stage
+# ends inside a session.
 set_thread_count 14
-route_with_retries $build/logs/5_3_eco.log $build/reports/5_3_eco_drc.rpt 8
+route_or_record $build/logs/5_3_eco.log $build/reports/5_3_eco_drc.rpt 8 $access_list
 
 check_supplies
 write_db $build/5_3_eco.odb

@@ -146,8 +146,20 @@ $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 
 # fill and the detailed router on the ECO's routes, in a session of its own
 $(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl flow/route_retry.tcl $(FLOW_COMMON)))
+# Each attempt is a session of its own; one that stops on a pin without access (exit code 3) lists
+# that pin's net, and the next removes the listed nets' wires before it routes (flow/route_retry.tcl).
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
-	$(call openroad_stage,flow/eco_route.tcl,$@)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@rm -f $@ $(FLOW_BUILD)/reports/5_3_eco_access_nets.txt $(FLOW_BUILD)/logs/5_3_eco_attempt*.log
+	@status=1; for attempt in 1 2 3 4 5; do \
+	  echo "openroad flow/eco_route.tcl -> $@, attempt $$attempt"; \
+	  $(OPENROAD_STAGE) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1; status=$$?; \
+	  cp $(FLOW_BUILD)/logs/5_3_eco.log $(FLOW_BUILD)/logs/5_3_eco_attempt$$attempt.log; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	  grep "listed for the next session" $(FLOW_BUILD)/logs/5_3_eco.log; \
+	done; \
+	if [ $$status -ne 0 ]; then rm -f $@; tail -40 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; fi
+	@tail -1 $(FLOW_BUILD)/logs/5_3_eco.log
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 

@@ -198,3 +198,52 @@ The ECO stage now takes those nets' wires away as well (``flow/eco.tcl``, from t
 so that its router routes them again from new guides rather than from wires that twenty iterations did not
 mend. Its parse stops the stage on a missing report, a violation without its sources and a net that the
 database does not hold; each of the three was seen to stop it on a doctored copy of run 9's report.
+
+ECO on the extracted wires
+--------------------------
+
+``make eco`` extracted the routed database (``5_2_extract.spef``, 226 s) and ran ``flow/eco.tcl`` on it
+(1,406 s, peak 10.1 GB). Timing read with the extracted parasitics at the flow's corners, and the repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After its repairs
+   * - Setup at SS
+     - -53.45 ps at ``u_walker.context_in[124]`` (485 endpoints, TNS -2,999 ps); the descriptor RAM's
+       ``wdata_in`` -43.05 ps
+     - +5.04 ps: 107 cells resized (82 by threshold voltage), 15 buffers added and 4 removed, 14 pin swaps,
+       1 clone
+   * - Hold
+     - -28.87 ps at SS and -14.44 ps at FF, on scan inputs (``SI``) and SRAM write data (1,051 endpoints)
+     - +5.00 ps with 1,071 hold buffers
+   * - Slew (Liberty's 320 ps at SS)
+     - 222 nets, worst 534 ps at ``SE`` pins of the front FIFO's gate clones (scan enable tree)
+     - repaired with 305 buffers and 7 resized cells
+
+Legalization moved only new and changed cells (188,224 locked). The ECO removed the wires of the 3,013 nets
+that it touched or that the router had left with violations (1,621 of them had wires) and routed them
+globally without overflow (90,002 um).
+
+ECO route: the router's retry in one session
+--------------------------------------------
+
+The first ECO route ran ``flow/eco_route.tcl`` as committed in aac1581, whose retry for pins without access
+(DRT-1231) called ``detailed_route`` again in the same session. It stopped twice, at the ``D`` pins of
+``u_outq.front[6767]`` and ``u_outq.front[10869]`` (nets ``u_outq.bank_in[111]`` and ``net15257``, not touched
+by the ECO), each after about 14 minutes of pin access and part of iteration 0; the retry removed those nets'
+wires and called the router again. The third call ran its nine iterations: 54,066 violations after iteration
+0, then 28,795, 27,244, 25,211, 25,067, 25,043 and 25,042 after iterations 6, 7 and 8, with no change in the
+last three. Of the 23,684 violations that its report lists (it caps each kind at 10,000), 21,079 lie between
+a wire that the ECO kept and a net that it routed again, 654 between two routed nets and 9 between two kept
+wires (read from ``5_3_eco_grt.odb`` with the report's net names).
+
+The cause is the router, not the ECO: ``detailed_route`` called a second time in one session takes up its
+design from memory and only updates it from the database, so the second and third calls began with the
+partial routes of the failed passes, and the kept wires were not taken as the first pass takes them. Run
+8b's ECO route also retried once in its session and ended at 5,898 violations; that figure too may owe part
+to the retry. The retry is now a new session each time (``flow/route_retry.tcl``, ``flow/flow.mk``): a session
+that stops on DRT-1231 lists the pin's net and exits with code 3, and the next removes the wires of every
+listed net before its single ``detailed_route``, for at most five sessions.
