@@ -240,10 +240,60 @@ last three. Of the 23,684 violations that its report lists (it caps each kind at
 a wire that the ECO kept and a net that it routed again, 654 between two routed nets and 9 between two kept
 wires (read from ``5_3_eco_grt.odb`` with the report's net names).
 
-The cause is the router, not the ECO: ``detailed_route`` called a second time in one session takes up its
-design from memory and only updates it from the database, so the second and third calls began with the
-partial routes of the failed passes, and the kept wires were not taken as the first pass takes them. Run
+The cause is the router's retry in one session: the router's source (``TritonRoute::initDesign``) shows that
+a second ``detailed_route`` in one session takes up its design from memory and only updates it from the
+database, so the second and third calls began with the partial routes of the failed passes. The same
+stage in fresh sessions (below) confirmed it: 29,035 violations after iteration 0 against 54,066, and none at
+the end against 25,042. Run
 8b's ECO route also retried once in its session and ended at 5,898 violations; that figure too may owe part
 to the retry. The retry is now a new session each time (``flow/route_retry.tcl``, ``flow/flow.mk``): a session
 that stops on DRT-1231 lists the pin's net and exits with code 3, and the next removes the wires of every
 listed net before its single ``detailed_route``, for at most five sessions.
+
+ECO route in fresh sessions
+---------------------------
+
+``make eco`` with the new retry (commit 57d4cc7) ran the ECO route on the same ``5_3_eco_grt.odb``. Attempt 1
+(about 900 s) stopped on DRT-1231 at ``u_outq.front[6767]/D`` and listed ``u_outq.bank_in[111]``, attempt 2
+(1,055 s) at ``u_outq.front[10869]/D`` and listed ``net15257``, the same pins as in the one-session run, and
+attempt 3 (2,720 s, peak 42.7 GB) removed both nets' wires and routed: 29,035, 3,785, 2,220, 156, 29, 11 and 11
+violations after iterations 0 to 6, and **0 after iteration 7**, where the router stopped. The log of attempt 1
+is mixed with the end of the one-session run, which was still extracting when the new stage began (both wrote
+``logs/5_3_eco.log``); its figures above are from the lines of the new session.
+
+Timing of ``5_3_eco.odb`` on its extracted wires (``5_3_eco.spef``, the stage's own report at the flow's
+corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the ECO's repairs (placement estimate for the changed nets)
+     - After the ECO route (extracted)
+   * - Setup at SS
+     - +5.04 ps
+     - **-135.47 ps** at ``u_outq.u_desc_ram_0`` ``wdata_in[10]`` (TNS -1,912 ps); the first ten endpoints are
+       all that RAM's ``wdata_in``
+   * - Hold at SS and FF
+     - +5.00 ps
+     - +17.02 ps at SS, +3.43 ps at FF
+   * - Slew (320 ps at SS)
+     - repaired
+     - 1,776 pins, worst 643 ps at ``SE`` pins of ``u_outq.g_front`` gate clones
+
+The worst setup path (``runs/trials/eco_paths.tcl`` on ``5_3_eco.odb`` and its SPEF at SS) runs from
+``u_outq.g_front_out[0].head_select[95]`` through four buffers of the placement repair, whose nets carry 37.3
+and 53.0 fF with 60 and 71 ps of wire delay, then the read mux of the front FIFO (an OAI22 and four OR4), and
+then two hold buffers of the ECO (``hold37489``, ``hold31404``, 93 ps together) to the RAM pin. The ECO judged
+its hold buffers on the placement estimate of the nets that it changed, and on those nets' routed wires the
+setup side lost 140 ps. The worst slew is on ``net37958``: a ``BUFx24`` from the ECO's slew repair drives 83
+``SE`` pins of gate clones with 99.7 fF, and the routed net adds 205 ps of wire delay. The clones' ``SE`` pins
+joined the scan enable nets that the scan stage built for 32 loads, so these nets carry 80 and more.
+
+This is the state at the end of the session. The causes for the next round:
+
+* Setup at the descriptor RAMs' write data: the ECO's hold repair adds delay on paths whose setup it reads
+  on the placement estimate. The next ECO round runs on ``5_3_eco.odb``'s extracted wires, where both sides
+  are routed, and hold repair there must not take setup below its margin on routed wires.
+* Slew on the scan enable nets: the gate clones' ``SE`` pins must be buffered in the tree stage, where the
+  clones are made, rather than by the ECO's slew repair on nets of 80 loads.

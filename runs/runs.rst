@@ -274,6 +274,33 @@ Runs
      - not run; 70 slew misses on the scan enable tree
      - east of the front box 59.4% placed, 80.1% with the tree (8b 68.3%, 89.7%)
      - layout_run9.rst
+   * - Run 9, detailed routing (7adac7e)
+     - ``5_2_route.odb``, 21 iterations, 8,231 s, peak 43.5 GB
+     - -53.45 extracted (485 endpoints)
+     - -2,999
+     - -28.87 at SS, -14.44 at FF (scan inputs, SRAM write data)
+     - 0
+     - 10 after iteration 20 (M3, signal wires against supply via stacks); 222 slew nets
+     - not measured
+     - layout_run9.rst
+   * - Run 9, ECO and ECO route in one session (aac1581)
+     - ``5_3_eco.odb`` not kept
+     - +5.04 after the ECO's repairs (estimate)
+     - 0
+     - +5.00, 1,071 hold buffers
+     - 0 (ECO global route)
+     - 25,042 after iteration 8 (54,066 after iteration 0): the router's retry in one session
+     - not measured
+     - layout_run9.rst
+   * - Run 9, ECO route in fresh sessions (57d4cc7)
+     - ``5_3_eco.odb``, attempt 3 of 3, 2,720 s
+     - -135.47 extracted (``u_desc_ram_0`` ``wdata_in``)
+     - -1,912
+     - +17.02 at SS, +3.43 at FF
+     - 0
+     - **0** after iteration 7; 1,776 slew misses (643 ps at gate clone ``SE`` pins)
+     - not measured
+     - layout_run9.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

@@ -9,20 +9,19 @@ per network port.
 ![placed block of run 9 on its global routes, in the fixed outline: macros purple, registers green, buffers orange, logic blue](runs/grt_run9.png)
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
-T3 passes its function checks. Run 8b's detailed routing did not converge: the router, taken on from its
-saved wires, left 2,372 violations, 1,060 of them east of the front FIFO's capped box (cell density, 87% with the
-clock tree) and 918 over the south-west state RAMs (M6 between the hot-spot straps). The ECO on its extracted
-wires took setup from -50.77 to +5.00 ps and hold to +5.00 ps, but its detailed route on that unconverged base
-ended at 5,898 violations and -291.81 ps, so run 8b goes no further. Run 9 caps the front FIFO's box to x 180 um and
-holds back M6 over the register files for the global router. Its tree passes the clock report before repair
-(spread 32.9 ps at FF, slew 43.2 ps at TT), and it routes globally without overflow with setup at +3.55 ps after
-repair. Its detailed routing, the ECO, the final database, the views and a whole `signoff run` have not been run.
-The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout of an earlier RTL (commit
-38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
+T3 passes its function checks. Run 9 is routed: its detailed routing converged to 10 violations after
+iteration 20 (run 8b: 1,038 after 15), the ECO on the extracted wires took setup from -53.45 to +5.04 ps and
+hold to +5.00 ps on the placement estimate, and the ECO route, now with each retry after a pin without access
+in a session of its own, ended with no violations. On the ECO route's extracted wires setup is -135.47 ps at
+SS at the descriptor RAM's write data (two of the ECO's hold buffers, judged on the estimate, lie on those
+paths) and 1,776 pins exceed the slew limit on the scan enable nets of the gate clones, so a second ECO round
+on the routed wires comes next. The final database, the views, the IR maps and a whole `signoff run` of this
+layout have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout
+of an earlier RTL (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
-40fd519 (mutants), run 9 (`runs/layout_run9.rst`, flow scripts of commit 7adac7e) and run 8b
-(`runs/layout_run8.rst`), unless a row names another source.
+40fd519 (mutants), run 9 (`runs/layout_run9.rst`: flow scripts of commit 7adac7e to global and detailed routing, of commit
+57d4cc7 for the ECO and its route) and run 8b (`runs/layout_run8.rst`), unless a row names another source.
 
 ## RTL freeze
 
@@ -40,8 +39,8 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | +3.55 ps on the global routes after their repair (`outq_room`); -7.16 ps after the clock tree's repair on the placement estimate. Run 8b on its extracted, unconverged routes: -50.77 ps, +5.00 ps after the ECO's repairs, -291.81 ps after the ECO's detailed route (`u_desc_ram_0` data pins) | run 9; run 8b ECO | open until routed |
-| Hold, both modes, SS, TT and FF | closed | -8.37 ps at FF on the global routes (TNS -39.2 ps, no hold repair in that stage); +2.39 ps after the tree's repair with 9,122 hold buffers | run 9 | open until routed |
+| Core clock | 943 ps at SS, WNS >= 0 | -135.47 ps on the ECO route's extracted wires (`u_desc_ram_0` `wdata_in`, TNS -1,912 ps); -53.45 ps on the detailed routes before the ECO, +5.04 ps after its repairs on the placement estimate | run 9 | open |
+| Hold, both modes, SS, TT and FF | closed | +3.43 ps at FF and +17.02 ps at SS on the ECO route's extracted wires, after 1,071 hold buffers of the ECO and 9,122 of the tree stage | run 9 | met at SS and FF in the flow (TT not measured), no sign-off run |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.9 ps at FF, 39.2 ps at TT over 51,301 register and SRAM pins; worst slew 43.2 ps at TT | run 9, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
 | Testbench | every run passes | 12 runs, 16 of 16 items, `descriptor_density` among them; `make admission` passes every stream | eebc2f5 | met |
@@ -55,20 +54,19 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | run 9: global routing without overflow, 36.6% of the resources; detailed routing not run. Run 8b: 2,372 violations after the router's later iterations on its saved wires (1,060 east of the front FIFO's box, 918 over the south-west state RAMs, 844 on M6) | run 9; run 8b | open |
+| Routing, DRC, LVS | clean | run 9: the router's 0 violations after the ECO route (10 after detailed routing, iteration 20); no sign-off DRC or LVS of it. 1,776 slew misses on the scan enable nets of the gate clones | run 9 | open |
 | Power | figure | 156.5 mW on the power virus, first layout (SRAMs 107.4 mW) | `runs/signoff_first.rst` | figure of an old RTL |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Layout: run 9's detailed routing (`make route`, to convergence or iteration 20), the ECO, the final database,
-  GDS, views, IR maps under the power virus and the whole sign-off run are not done (`runs/layout_run9.rst`).
-  Run 8b's routing did not converge (`runs/layout_run8.rst`).
-- Setup +3.55 ps and hold -8.37 ps at FF on run 9's global routes, and 70 slew misses on the scan enable tree,
-  for the ECO on the extracted wires.
-- The gate clones add up to 17 points of cell area where the front FIFO's registers stand, since each entry's
-  registers spread over the box and a clone serves 6.6 registers on average.
+- Layout: run 9 is routed without router violations, but setup is -135.47 ps at SS on the ECO route's
+  extracted wires and 1,776 pins exceed the slew limit on the gate clones' scan enable nets; a second ECO round
+  on the routed wires, then the final database, GDS, views, IR maps under the power virus and the whole sign-off
+  run are not done (`runs/layout_run9.rst`).
+- The gate clones' `SE` pins join scan enable nets built for 32 loads (80 and more now), and the ECO's slew
+  repair on them left a `BUFx24` driving 83 pins; they are to be buffered in the tree stage.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
 - Design review row T1 (staging capacity with interleaved connections) is open as a stated figure.
 - Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 18 and a reading of the room terms, not a formal proof, bounds the waiting contexts at 23; one is shown by no port under the Interface rules).
