@@ -297,3 +297,11 @@ This is the state at the end of the session. The causes for the next round:
   are routed, and hold repair there must not take setup below its margin on routed wires.
 * Slew on the scan enable nets: the gate clones' ``SE`` pins must be buffered in the tree stage, where the
   clones are made, rather than by the ECO's slew repair on nets of 80 loads.
+
+Final database and picture
+--------------------------
+
+``make gds`` ran the final stage on ``5_3_eco.odb`` (501 s; its report reads the same -135.47 ps at SS and
+TNS -1,912 ps) and streamed ``final.gds``. ``runs/route_run9.png`` shows that GDS with M1 to M7 drawn and M8 and
+M9 left out (``scripts/gds_picture.py``): M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan; the M6 and
+M7 straps of the grid stand out over the signal wires. Views, bumps, IR maps and sign-off were not run on it.

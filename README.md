@@ -6,7 +6,7 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![placed block of run 9 on its global routes, in the fixed outline: macros purple, registers green, buffers orange, logic blue](runs/grt_run9.png)
+![routed block of run 9 after its ECO route (final database, not signed off), M1 to M7 only, without M8 and M9: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan](runs/route_run9.png)
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
 T3 passes its function checks. Run 9 is routed: its detailed routing converged to 10 violations after
