@@ -95,7 +95,7 @@ placement (about 40 minutes, its two timing-driven repairs of 170,000 nets) is m
 The RTL of this README's freeze has 7,712 more flops, and its global placement took 2,500 s in run 7, against
 2,421 s for run 6. Each part of `make ci` was run on this RTL with the scripts as committed here, in the working build and not from a clean checkout
 (function checks, residue sizes, four-state reset, early sign-off, floorplan and chain checks), and all passed.
-The CI of commit 138d6a5 passed in 2,564 s.
+The CI of commit 138d6a5 passed in 2,564 s, and that of commit aa534fc in 2,758 s.
 `make admission` (the admission streams and the listed descriptor density scenario) runs outside CI.
 
 ## Layout of the repository
