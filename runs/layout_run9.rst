@@ -305,3 +305,15 @@ Final database and picture
 TNS -1,912 ps) and streamed ``final.gds``. ``runs/route_run9.png`` shows that GDS with M1 to M7 drawn and M8 and
 M9 left out (``scripts/gds_picture.py``): M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan; the M6 and
 M7 straps of the grid stand out over the signal wires. Views, bumps, IR maps and sign-off were not run on it.
+
+Own checks on this final netlist
+--------------------------------
+
+Two of the own checks ran on ``final.odb`` and ``final.v`` of this run, outside ``make signoff``:
+
+* The chain check (``scripts/check_chains.tcl``) passed: 51,282 scan flops, each in one chain, lengths 3,205
+  to 3,206 (0.03%), no chain ending on the reset synchronizer's first stage.
+* The shift simulation (``tests/scan/run.sh``, Icarus Verilog) **failed**: it compiled in 20 s, and the
+  simulation wrote no line before its 600 s limit ended it. It passed on earlier, smaller netlists; on this
+  netlist of about 190,000 cells it needs a longer limit or a faster simulator, and it stays a miss until it
+  runs to its end.

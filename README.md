@@ -65,6 +65,8 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   extracted wires and 1,776 pins exceed the slew limit on the gate clones' scan enable nets; a second ECO round
   on the routed wires, then the final database, GDS, views, IR maps under the power virus and the whole sign-off
   run are not done (`runs/layout_run9.rst`).
+- The scan shift simulation on run 9's final netlist did not finish within its 600 s limit (no output); the
+  chain check on that database passed (16 chains of 3,205 or 3,206 flops).
 - The gate clones' `SE` pins join scan enable nets built for 32 loads (80 and more now), and the ECO's slew
   repair on them left a `BUFx24` driving 83 pins; they are to be buffered in the tree stage.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
