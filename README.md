@@ -50,7 +50,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 70 for two interleaved (row T1, stated); drains 132 cycles after a 150-cycle stall | eebc2f5, bench | met, T1 open as a figure |
 | Utilization | 56% at the start | 59.43% of synthesized cells, taps and macros in the fixed outline | run 7, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
-| Scan | 16 chains within 5% | 3,205 or 3,206 flops (0.03%), each ending through one buffer | run 9, chain check | met at stitching |
+| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | 3,205 or 3,206 flops (0.03%) on run 9's final database; the shift simulation ran out of its 600 s limit | run 9, chain check and `tests/scan/run.sh` | chains met, shift open |
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
