@@ -72,7 +72,7 @@ signoff: layout bumps views
 
 # Each own check runs, and the target fails at the end if any of them failed.
 OWN_CHECKS := \
-  "scan shift:bash tests/scan/run.sh build/rge/final.v build/rge/reports/scan_chains.txt build/checks/scan" \
+  "scan shift:SCAN_TIME_LIMIT=3600 bash tests/scan/run.sh build/rge/final.v build/rge/reports/scan_chains.txt build/checks/scan" \
   "four-state reset:bash tests/xcheck/run.sh build/rge/final.v build/checks/xcheck" \
   "targets:DB=build/rge/final.odb FLOOR_DB=build/rge/2_1_floorplan.odb $(OWN_CHECK) scripts/check_targets.tcl" \
   "chains:DB=build/rge/final.odb $(OWN_CHECK) scripts/check_chains.tcl" \

@@ -148,23 +148,44 @@ $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 $(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl flow/route_retry.tcl $(FLOW_COMMON)))
 # Each attempt is a session of its own; one that stops on a pin without access (exit code 3) lists
 # that pin's net, and the next removes the listed nets' wires before it routes (flow/route_retry.tcl).
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
+# $(call eco_route_stage,SCRIPT,STAGE)
+define eco_route_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@rm -f $@ $(FLOW_BUILD)/reports/5_3_eco_access_nets.txt $(FLOW_BUILD)/logs/5_3_eco_attempt*.log
+	@rm -f $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/reports/$(2)_access_nets.txt $(FLOW_BUILD)/logs/$(2)_attempt*.log
 	@status=1; for attempt in 1 2 3 4 5; do \
-	  echo "openroad flow/eco_route.tcl -> $@, attempt $$attempt"; \
-	  $(OPENROAD_STAGE) flow/eco_route.tcl > $(FLOW_BUILD)/logs/5_3_eco.log 2>&1; status=$$?; \
-	  cp $(FLOW_BUILD)/logs/5_3_eco.log $(FLOW_BUILD)/logs/5_3_eco_attempt$$attempt.log; \
+	  echo "openroad $(1) -> $(FLOW_BUILD)/$(2).odb, attempt $$attempt"; \
+	  $(OPENROAD_STAGE) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1; status=$$?; \
+	  cp $(FLOW_BUILD)/logs/$(2).log $(FLOW_BUILD)/logs/$(2)_attempt$$attempt.log; \
 	  if [ $$status -ne 3 ]; then break; fi; \
-	  grep "listed for the next session" $(FLOW_BUILD)/logs/5_3_eco.log; \
+	  grep "listed for the next session" $(FLOW_BUILD)/logs/$(2).log; \
 	done; \
-	if [ $$status -ne 0 ]; then rm -f $@; tail -40 $(FLOW_BUILD)/logs/5_3_eco.log; exit 1; fi
-	@tail -1 $(FLOW_BUILD)/logs/5_3_eco.log
+	if [ $$status -ne 0 ]; then rm -f $(FLOW_BUILD)/$(2).odb; tail -40 $(FLOW_BUILD)/logs/$(2).log; exit 1; fi
+	@tail -1 $(FLOW_BUILD)/logs/$(2).log
+endef
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
+	$(call eco_route_stage,flow/eco_route.tcl,5_3_eco)
 
-eco: $(FLOW_BUILD)/5_3_eco.odb
+# reports and parasitics that a stage writes beside its database
+$(FLOW_BUILD)/reports/5_2_route_drc.rpt: $(FLOW_BUILD)/5_2_route.odb ;
+$(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/reports/5_3_eco_drc.rpt: $(FLOW_BUILD)/5_3_eco.odb ;
+
+# A second ECO round on the first round's routed database and its extracted wires (flow/eco_round.tcl),
+# and its route (flow/eco_round_route.tcl).
+$(eval $(call content_stamp,eco2,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/reports/5_3_eco_drc.rpt flow/eco_round.tcl flow/route_layers.tcl $(FLOW_COMMON),5_3_eco 5_4_eco2))
+$(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_FROM := 5_3_eco
+$(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_TO := 5_4_eco2
+$(FLOW_BUILD)/5_4_eco2_grt.odb: $(FLOW_BUILD)/stamps/eco2.sha256
+	$(call openroad_stage,flow/eco_round.tcl,$@)
+
+$(eval $(call content_stamp,eco2_route,$(FLOW_BUILD)/5_4_eco2_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_4_eco2))
+$(FLOW_BUILD)/5_4_eco2.odb: export ECO_TO := 5_4_eco2
+$(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/stamps/eco2_route.sha256
+	$(call eco_route_stage,flow/eco_round_route.tcl,5_4_eco2)
+
+eco: $(FLOW_BUILD)/5_4_eco2.odb
 
 # final database, DEF, netlist and extracted timing
-$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_4_eco2.odb flow/final.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final.sha256
 	$(call openroad_stage,flow/final.tcl,$@)
 
