@@ -34,7 +34,7 @@ define openroad_stage
 endef
 
 .PHONY: flow_force synth floorplan grid scan global-place repair place place-report check-floorplan \
-  check-floorplan-narrowed stitch cts clock-report global-route route eco final gds layout
+  check-floorplan-narrowed stitch cts clock-report global-route route eco eco3 final gds layout
 flow_force:
 
 # synthesis
@@ -142,17 +142,21 @@ $(FLOW_BUILD)/5_2_extract.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/reports/5_2_route_drc.rpt $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
+	@rm -f $(FLOW_BUILD)/reports/5_3_eco_access_nets.txt
 	$(call openroad_stage,flow/eco.tcl,$@)
 
 # fill and the detailed router on the ECO's routes, in a session of its own
 $(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl flow/route_retry.tcl $(FLOW_COMMON)))
 # Each attempt is a session of its own; one that stops on a pin without access (exit code 3) lists
 # that pin's net, and the next removes the listed nets' wires before it routes (flow/route_retry.tcl).
+# The list belongs to the global routes that the stage starts from, so it is cleared when they are
+# written again and kept when the stage itself is run again. Run 9's second round stopped on three
+# such pins, one of them in iteration 1, so a stage may take up to eight attempts.
 # $(call eco_route_stage,SCRIPT,STAGE)
 define eco_route_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@rm -f $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/reports/$(2)_access_nets.txt $(FLOW_BUILD)/logs/$(2)_attempt*.log
-	@status=1; for attempt in 1 2 3 4 5; do \
+	@rm -f $(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/logs/$(2)_attempt*.log
+	@status=1; for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "openroad $(1) -> $(FLOW_BUILD)/$(2).odb, attempt $$attempt"; \
 	  $(OPENROAD_STAGE) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1; status=$$?; \
 	  cp $(FLOW_BUILD)/logs/$(2).log $(FLOW_BUILD)/logs/$(2)_attempt$$attempt.log; \
@@ -175,6 +179,7 @@ $(eval $(call content_stamp,eco2,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco
 $(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_FROM := 5_3_eco
 $(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_TO := 5_4_eco2
 $(FLOW_BUILD)/5_4_eco2_grt.odb: $(FLOW_BUILD)/stamps/eco2.sha256
+	@rm -f $(FLOW_BUILD)/reports/5_4_eco2_access_nets.txt
 	$(call openroad_stage,flow/eco_round.tcl,$@)
 
 $(eval $(call content_stamp,eco2_route,$(FLOW_BUILD)/5_4_eco2_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_4_eco2))
@@ -182,7 +187,26 @@ $(FLOW_BUILD)/5_4_eco2.odb: export ECO_TO := 5_4_eco2
 $(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/stamps/eco2_route.sha256
 	$(call eco_route_stage,flow/eco_round_route.tcl,5_4_eco2)
 
+# A third round by sizing alone on the second round's routed database, judged again on its extracted
+# wires after each pass (flow/eco_sizing.tcl), and its route. It is not in the chain to the final
+# database: on run 9 its passes reached -134.41 ps on the extracted wires, no better than the first
+# round's route, and its route was not run.
+$(FLOW_BUILD)/5_4_eco2.spef $(FLOW_BUILD)/reports/5_4_eco2_drc.rpt: $(FLOW_BUILD)/5_4_eco2.odb ;
+$(eval $(call content_stamp,eco3,$(FLOW_BUILD)/5_4_eco2.odb $(FLOW_BUILD)/5_4_eco2.spef $(FLOW_BUILD)/reports/5_4_eco2_drc.rpt flow/eco_sizing.tcl flow/route_layers.tcl $(FLOW_COMMON),5_4_eco2 5_5_eco3))
+$(FLOW_BUILD)/5_5_eco3_grt.odb: export ECO_FROM := 5_4_eco2
+$(FLOW_BUILD)/5_5_eco3_grt.odb: export ECO_TO := 5_5_eco3
+$(FLOW_BUILD)/5_5_eco3_grt.odb: $(FLOW_BUILD)/stamps/eco3.sha256
+	@rm -f $(FLOW_BUILD)/reports/5_5_eco3_access_nets.txt
+	$(call openroad_stage,flow/eco_sizing.tcl,$@)
+
+$(eval $(call content_stamp,eco3_route,$(FLOW_BUILD)/5_5_eco3_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_5_eco3))
+$(FLOW_BUILD)/5_5_eco3.odb: export ECO_TO := 5_5_eco3
+$(FLOW_BUILD)/5_5_eco3.odb: $(FLOW_BUILD)/stamps/eco3_route.sha256
+	$(call eco_route_stage,flow/eco_round_route.tcl,5_5_eco3)
+
 eco: $(FLOW_BUILD)/5_4_eco2.odb
+
+eco3: $(FLOW_BUILD)/5_5_eco3.odb
 
 # final database, DEF, netlist and extracted timing
 $(eval $(call content_stamp,final,$(FLOW_BUILD)/5_4_eco2.odb flow/final.tcl $(FLOW_COMMON)))

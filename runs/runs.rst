@@ -301,6 +301,24 @@ Runs
      - **0** after iteration 7; 1,776 slew misses (643 ps at gate clone ``SE`` pins)
      - not measured
      - layout_run9.rst
+   * - Run 9, second ECO round on the extracted wires (aa71855)
+     - ``5_4_eco2.odb``, route in 4 sessions (3 pins without access), 2,762 s for the last
+     - +10.93 after the round's repairs (estimate); **-149.08** extracted after its route
+     - -8,865
+     - -4.08 at SS, -16.59 at FF (``SI`` of ``head_select``)
+     - 1 on M2 (ECO global route)
+     - 0 after iteration 7; 46 slew misses (526 ps at gate clone ``ENA``), none on ``SE``
+     - not measured
+     - layout_run9.rst
+   * - Run 9, third ECO round, sizing alone (``flow/eco_sizing.tcl`` as landed with this row)
+     - ``5_5_eco3_grt.odb`` (the first session stopped in its slew repair, RSZ-0074); not routed
+     - -130.70 and -134.41 extracted after its two sizing passes
+     - -4,247
+     - +5.00 at FF after 45 hold buffers (estimate)
+     - 0 (192 nets)
+     - not run
+     - not measured
+     - layout_run9.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

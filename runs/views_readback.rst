@@ -108,3 +108,20 @@ The GDS is not read back. The SDC check reads each file without warnings but doe
 flow's constraints. The shift mode has no model and was not compared. The flat reference is timed by the same
 OpenSTA as the top, so an error common to both would not show. The abstract's M9 obstruction covers the supply
 pins, which was not tried at a top.
+
+Run 9's final database
+----------------------
+
+``make views`` and ``make views-readback`` on run 9's final database (second ECO round, scripts of commit
+aa71855) wrote the views and read them back against that database's ``final.v`` and ``final.spef``. The view
+check passed (383 setup, 382 hold and 509 clock-to-output arcs in each model, the faster corners below the
+slower ones at every output); the read-back fails on the earliest clock-to-output alone::
+
+   ss: largest setup difference -8.34 ps at scan_in[1], hold +8.35 ps at rx_tdata[233], late -1.92 ps at
+       desc_tdata[42], early +33.64 ps at cred_valid
+   tt: setup -8.33 ps, hold +8.35 ps, late -1.49 ps, early +21.83 ps at cred_valid
+   ff: setup -7.52 ps, hold +7.53 ps, late -1.15 ps, early +16.15 ps at cred_valid
+   FAIL ss: early over 10 ps at 509 ports
+
+The gap in the earliest arrival grew from 23.2 ps to 33.6 ps at SS with the larger tree and netlist of the
+frozen RTL. The integration notes keep the older layout's figures until a closed layout exists.

@@ -66,12 +66,18 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="source voltage of the net, 0 for ground")
     parser.add_argument("--bumps", help="bump file (name net x y pad) to outline the net's bumps")
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
+    parser.add_argument("--top", type=float, help="drop in mV at the top of the colour bar (default: the worst)")
     arguments = parser.parse_args()
 
     points = read_voltages(arguments.voltages)
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
     drop = (volts if arguments.supply == 0.0 else arguments.supply - volts) * 1e3
     worst = max(float(drop.max()), 1e-6)
+    ceiling = worst
+    if arguments.top is not None:
+        if arguments.top < worst:
+            raise SystemExit(f"--top {arguments.top} mV lies below the worst drop {worst:.2f} mV")
+        ceiling = arguments.top
 
     # worst drop in each pixel; empty pixels take their neighbours' worst
     scale = arguments.scale
@@ -87,7 +93,7 @@ def main():
         near = np.max([padded[1 + dy:height + 1 + dy, 1 + dx:width + 1 + dx] for dy in (-1, 0, 1) for dx in (-1, 0, 1)], axis=0)
         grid[empty] = near[empty]
 
-    pixels = colour(grid / worst)
+    pixels = colour(grid / ceiling)
     pixels[grid < 0] = 255
     if arguments.bumps:
         for bump_x, bump_y, pad in read_bumps(arguments.bumps, arguments.net):
@@ -102,7 +108,7 @@ def main():
     bar = colour(np.linspace(0.0, 1.0, height))[:, None, :].repeat(12, axis=1)
     gap = np.full((height, 6, 3), 255, np.uint8)
     image = np.concatenate([pixels, gap, bar], axis=1)[::-1].copy()
-    text = f"{arguments.net} drop 0 to {worst:.2f} mV, {len(drop)} pins, {scale:g} px/um"
+    text = f"{arguments.net} drop 0 to {ceiling:.2f} mV (worst {worst:.2f}), {len(drop)} pins, {scale:g} px/um"
     write_png(arguments.png, image, text)
     print(f"{arguments.png}: {text}")
 

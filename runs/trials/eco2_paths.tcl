@@ -1,12 +1,17 @@
 # Second ECO round's diagnosis on the ECO route's database: the worst setup paths at SS and the hold
 # paths to the same pins, on the extracted wires, then the same nets on the placement estimate.
+# PATHS_STAGE names the database and SPEF (5_3_eco by default), PATHS_ENDS the endpoints.
 # usage: FLOW_HOME=... FLOW_VT="LVT RVT SLVT" FLOW_BUILD=build/rge openroad -no_init -exit runs/trials/eco2_paths.tcl
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
-open_database $build/5_3_eco.odb
+set stage 5_3_eco
+if {[info exists ::env(PATHS_STAGE)]} {
+  set stage $::env(PATHS_STAGE)
+}
+open_database $build/$stage.odb
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_3_eco.spef
+  read_spef -corner $corner $build/$stage.spef
 }
 set ends {
   u_outq.u_desc_ram_0.g_128x64.u_ram/wdata_in[10]
@@ -14,6 +19,9 @@ set ends {
   u_outq.g_front[30].u_gate.u_cell_1/ENA
   u_outq.reader_place[0]$_DFF_P_/D
   outq_room$_SDFF_PP0_/D
+}
+if {[info exists ::env(PATHS_ENDS)]} {
+  set ends $::env(PATHS_ENDS)
 }
 proc path_nets {end delay scene} {
   sta::redirect_string_begin

@@ -1,0 +1,170 @@
+# An ECO round by sizing on a routed ECO database, on its extracted wires. Run 9's second round
+# (flow/eco_round.tcl) judged the nets that it changed on the placement estimate, and on their routed
+# wires in the front FIFO setup fell from +10.93 to -149.08 ps (runs/layout_run9.rst). Here setup is
+# repaired by sizing and threshold voltage alone, which keep every net's pins, and the extracted
+# parasitics are read again after each pass, so that each pass judges the nets of the cells that it
+# changed on their routed wires. A threshold voltage swap keeps the cell's pins and metal (the kit's
+# L, R and SL abstracts differ in their implant layers only), so such a cell keeps its wires.
+# ECO_FROM names the routed database, its SPEF and router report, ECO_TO this round's databases.
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/setup.tcl
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+open_database $build/$eco_from.odb
+set block [ord::get_db_block]
+
+# As in the first round, the global router's callbacks crash on the first changed cell (a threshold
+# voltage swap here, GlobalRouter::addDirtyNet) unless it is queried once after its routes are cleared.
+grt::clear_route_guides
+puts "global routes after clearing: [grt::have_routes]"
+remove_fillers
+estimate_parasitics -placement
+proc read_extracted {} {
+  global flow_corners build eco_from
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build/$eco_from.spef
+  }
+}
+read_extracted
+
+proc report_slack {label} {
+  global flow_corners
+  puts "slack $label"
+  foreach corner $flow_corners {
+    puts "corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns -max
+  report_tns -min
+}
+
+report_slack "before the sizing round"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# a cell's footprint: its master without the threshold voltage
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+proc cell_place {inst} {
+  return [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [cell_place $inst]
+}
+set connected {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_signature $net]
+  }
+}
+
+# Slew repair comes first. After the swaps of a sizing pass the global router rebuilds the swapped
+# cells' nets from their wires, and the slew repair then stopped on routes that miss pins (RSZ-0074,
+# runs/layout_run9.rst). Its new nets take the placement estimate. A net that it splits keeps its name,
+# and its extracted parasitics, read again after each pass, still hold the loads that it gave away, which
+# overstates that net's load.
+repair_design
+
+# setup by sizing, each pass judged again on the extracted wires
+foreach pass {1 2} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+  read_extracted
+  report_slack "after sizing pass $pass, on the extracted wires"
+}
+
+repair_timing -hold -hold_margin 5 -setup_margin 25 -verbose
+report_slack "after the repairs (placement estimate for the nets that slew and hold repair made)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Every cell that kept its footprint and place is locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $placed $name] eq [cell_place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells locked for legalization: [llength $locked]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, moved or resized cells lose their wires; a threshold voltage swap in place keeps them.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [cell_place $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $connected $name] || [dict get $connected $name] ne [net_signature $net])} {
+    dict set touched $name 1
+  }
+}
+
+# nets that the router of the database left with violations
+set report $build/reports/${eco_from}_drc.rpt
+if {![file exists $report]} {
+  error "no violation report $report"
+}
+set f [open $report]
+set text [read $f]
+close $f
+set violations [regexp -all {violation type:} $text]
+if {$violations != [regexp -all -line {^\s*srcs:} $text]} {
+  error "$report: a violation without its sources"
+}
+foreach {token name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {"\\" ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "$report names a net that the database does not hold: $name"
+  }
+  if {![$net isSpecial]} {
+    dict set touched [$net getName] 1
+  }
+}
+puts "violations left by the router: $violations"
+
+set destroyed 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "nets touched by the sizing round: [dict size $touched], wires removed: $destroyed"
+
+source flow/route_layers.tcl
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/${eco_to}_congestion.rpt -verbose
+write_db $build/${eco_to}_grt.odb

@@ -6,22 +6,25 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![routed block of run 9 after its ECO route (final database, not signed off), M1 to M7 only, without M8 and M9: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan](runs/route_run9.png)
+![routed block of run 9 after its second ECO round (final database, not signed off), M1 to M7 only, without M8 and M9: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan](runs/route_run9.png)
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
-T3 passes its function checks. Run 9 is routed: its detailed routing converged to 10 violations after
-iteration 20 (run 8b: 1,038 after 15), the ECO on the extracted wires took setup from -53.45 to +5.04 ps and
-hold to +5.00 ps on the placement estimate, and the ECO route, now with each retry after a pin without access
-in a session of its own, ended with no violations. On the ECO route's extracted wires setup is -135.47 ps at
-SS at the descriptor RAM's write data (two of the ECO's hold buffers, judged on the estimate, lie on those
-paths) and 1,776 pins exceed the slew limit on the scan enable nets of the gate clones, so a second ECO round
-on the routed wires comes next. The final database, the views, the IR maps and a whole `signoff run` of this
-layout have not been run. The last whole sign-off run (SIGNOFF OPEN, 22 checks passed) was of the first layout
-of an earlier RTL (commit 38f02d9, `runs/signoff_first.rst`), which this README no longer reports against.
+T3 passes its function checks. Run 9 is routed and its final database comes from its second ECO round
+(`build/rge/final.odb`, flow scripts of commit aa71855 to that round's route). Sign-off of its layout, deck and
+timing groups (`signoff run --only layout,decks,timing`) passes placement, grid, power, DRC, LVS, corners and
+parasitics, and leaves open setup -149.08 ps at SS (291 endpoints, TNS -8,865 ps, the descriptor RAM's write
+data and the front FIFO's gate clone enables), hold -16.59 ps at FF on four scan inputs, 46 pins over the slew
+limit at SS and static drop 3.32% on VSS. The scan shift simulation and the chain check pass on its netlist.
+Three ECO rounds on routed wires have missed setup: the first reached -135.47 ps after its route, the second
+-149.08 ps, and the third, by sizing alone judged on the extracted wires, -132.31 ps before its route; the paths
+left are limited by the RC of long nets in the congested front FIFO (`runs/layout_run9.rst`). No whole sign-off
+run, and no clean-checkout `make signoff`, has been made of this layout, so release 1.0 is not declared.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
-40fd519 (mutants), run 9 (`runs/layout_run9.rst`: flow scripts of commit 7adac7e to global and detailed routing, of commit
-57d4cc7 for the ECO and its route) and run 8b (`runs/layout_run8.rst`), unless a row names another source.
+40fd519 (mutants), run 9 (`runs/layout_run9.rst`: flow scripts of commit 7adac7e to global and detailed routing,
+of commit 57d4cc7 for the first ECO round and its route, of commit aa71855 for the second round, the final
+database and the sign-off run of its layout, deck and timing groups) and run 8b (`runs/layout_run8.rst`),
+unless a row names another source.
 
 ## RTL freeze
 
@@ -39,8 +42,8 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | -135.47 ps on the ECO route's extracted wires (`u_desc_ram_0` `wdata_in`, TNS -1,912 ps); -53.45 ps on the detailed routes before the ECO, +5.04 ps after its repairs on the placement estimate | run 9 | open |
-| Hold, both modes, SS, TT and FF | closed | +3.43 ps at FF and +17.02 ps at SS on the ECO route's extracted wires, after 1,071 hold buffers of the ECO and 9,122 of the tree stage | run 9 | met at SS and FF in the flow (TT not measured), no sign-off run |
+| Core clock | 943 ps at SS, WNS >= 0 | -149.08 ps at SS in sign-off of the final database (second ECO round; 291 endpoints, TNS -8,865 ps, `u_desc_ram_0` `wdata_in` and the front FIFO gate clones' `ENA`); best -135.47 ps after the first round's route; -132.31 ps after the third round's sizing, before its route | run 9, aa71855 | open, three ECO rounds missed |
+| Hold, both modes, SS, TT and FF | closed | -16.59 ps at FF, -11.57 ps at TT, -4.08 ps at SS on four scan inputs of `head_select` registers, in sign-off of the final database | run 9, aa71855 | open |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.9 ps at FF, 39.2 ps at TT over 51,301 register and SRAM pins; worst slew 43.2 ps at TT | run 9, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
 | Testbench | every run passes | 12 runs, 16 of 16 items, `descriptor_density` among them; `make admission` passes every stream | eebc2f5 | met |
@@ -50,25 +53,30 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 70 for two interleaved (row T1, stated); drains 132 cycles after a 150-cycle stall | eebc2f5, bench | met, T1 open as a figure |
 | Utilization | 56% at the start | 59.43% of synthesized cells, taps and macros in the fixed outline | run 7, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
-| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | 3,205 or 3,206 flops (0.03%) on run 9's final database; the shift simulation ran out of its 600 s limit | run 9, chain check and `tests/scan/run.sh` | chains met, shift open |
-| Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | no map of run 7; run 6 with the fallback power (twice the virus) 2.44% VDD, 3.34% VSS after the straps | `runs/ir_frozen.rst` | open |
-| rtl check | pass | passed on a synthesized netlist of the first freeze; no final netlist checked | `runs/rtl_check.rst` | open |
+| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | 3,205 or 3,206 flops (0.03%); the shift simulation passes on the final netlist (1,268 s, Icarus) | run 9, aa71855, `tests/scan/run.sh` | met |
+| Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | sign-off: VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57% (base grid without the hot-spot straps: 3.42% and 4.81%), maps on one scale in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
+| rtl check | pass | passed on a synthesized netlist of the first freeze; not run on run 9's final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | run 9: the router's 0 violations after the ECO route (10 after detailed routing, iteration 20); no sign-off DRC or LVS of it. 1,776 slew misses on the scan enable nets of the gate clones | run 9 | open |
-| Power | figure | 156.5 mW on the power virus, first layout (SRAMs 107.4 mW) | `runs/signoff_first.rst` | figure of an old RTL |
+| Routing, DRC, LVS | clean | the router's 0 violations after the second ECO round's route; sign-off DRC passes (the deck on 135 of the die's 672 windows) and LVS passes (metal traced to the cells' pins, the kit has no LVS deck); ROUTING_ROW. 46 pins over the slew limit at SS, worst 526 ps at gate clone `ENA` | run 9, aa71855 | open (slew) |
+| Power | figure | 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (the own IR check's 220.3 mW and 133.9 mW at 1.25 times the sign-off power check's instance power); the SRAM figures are estimates | run 9, aa71855 | figure |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Layout: run 9 is routed without router violations, but setup is -135.47 ps at SS on the ECO route's
-  extracted wires and 1,776 pins exceed the slew limit on the gate clones' scan enable nets; a second ECO round
-  on the routed wires, then the final database, GDS, views, IR maps under the power virus and the whole sign-off
-  run are not done (`runs/layout_run9.rst`).
-- The scan shift simulation on run 9's final netlist did not finish within its 600 s limit (no output); the
-  chain check on that database passed (16 chains of 3,205 or 3,206 flops).
-- The gate clones' `SE` pins join scan enable nets built for 32 loads (80 and more now), and the ECO's slew
-  repair on them left a `BUFx24` driving 83 pins; they are to be buffered in the tree stage.
+- Setup: three ECO rounds on routed wires missed it (best -135.47 ps after the first round's route; the final
+  database of the second round reads -149.08 ps in sign-off). Each round judged the nets that it changed on the
+  placement estimate, which the router lays out about twice as long in the congested front FIFO, and the paths
+  left are limited by the RC of long nets there. The third round (sizing alone, judged on the extracted wires)
+  reached -132.31 ps before a route and is not in the chain to the final database (`runs/layout_run9.rst`).
+- Hold: -16.59 ps at FF on four scan inputs of `head_select` registers.
+- Slew: 46 pins at SS on the front FIFO gate clones' enable nets. The scan enable nets, split by location in the
+  second round, have none.
+- Static drop: VSS 3.32% in sign-off, at the south-west corner.
+- No whole sign-off run of run 9: its function and logic groups (the rtl check among them) were not run on the
+  final database. The views were written from it and pass their own check (`make views`); the integration
+  notes keep an older layout's figures, and release 1.0 waits for a closed layout and a clean-checkout
+  `make signoff`.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
 - Design review row T1 (staging capacity with interleaved connections) is open as a stated figure.
 - Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 18 and a reading of the room terms, not a formal proof, bounds the waiting contexts at 23; one is shown by no port under the Interface rules).
@@ -123,6 +131,7 @@ The CI of commit 138d6a5 passed in 2,564 s, and that of commit aa534fc in 2,758 
 | `make synth`, `floorplan`, `grid`, `scan`, `place` | one flow stage each; a stage is redone when the content of its inputs changes |
 | `make stitch`, `cts`, `global-route`, `route`, `final`, `gds` | the stages after placement; `make layout` runs them all |
 | `make eco` | two ECO rounds, each a timing and design-rule repair on a routed database with its extracted parasitics and then an incremental route: the first on the detailed route (`build/rge/5_3_eco.odb`), the second on the first's result (`build/rge/5_4_eco2.odb`), which the final stage reads |
+| `make eco3` | a third round by sizing alone on the second's result, judged again on the extracted wires after each pass, and its route (`build/rge/5_5_eco3.odb`); not in the chain to the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-chains` | floorplan and chain checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/rge/views` |
