@@ -493,7 +493,9 @@ points on each rail).
      - 46 pins over the slew limit at SS, 29 at TT and FF, worst 526 ps at ``u_outq.g_front[60]`` clone ``ENA``
    * - ir
      - VSS 3.32% (23.2 mV at ``clkmacro_7``, x 5.6 um, y 34.6 um) against 2.4%; VDD within it
-The run had not ended when this record was written; its remaining checks are listed at the end of the record when they report.
+The run had not ended when this record was landed: its clocks, routing, macros, sdc, constrained and exceptions
+checks had not reported after 100 minutes, while its constraint audit of the shift mode at SS ran alone on one
+thread for over 30 minutes. Those checks are not judged on this database.
 The function and logic groups, the rtl check among them, were not run on this database.
 
 Own checks on it, each run alone by its script outside ``make own-checks`` (which reads the power of a whole

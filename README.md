@@ -57,7 +57,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | sign-off: VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57% (base grid without the hot-spot straps: 3.42% and 4.81%), maps on one scale in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on run 9's final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
-| Routing, DRC, LVS | clean | the router's 0 violations after the second ECO round's route; sign-off DRC passes (the deck on 135 of the die's 672 windows) and LVS passes (metal traced to the cells' pins, the kit has no LVS deck); ROUTING_ROW. 46 pins over the slew limit at SS, worst 526 ps at gate clone `ENA` | run 9, aa71855 | open (slew) |
+| Routing, DRC, LVS | clean | the router's 0 violations after the second ECO round's route; sign-off DRC passes (the deck on 135 of the die's 672 windows) and LVS passes (metal traced to the cells' pins, the kit has no LVS deck); sign-off's routing check had not reported when the run was landed. 46 pins over the slew limit at SS, worst 526 ps at gate clone `ENA` | run 9, aa71855 | open (slew) |
 | Power | figure | 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (the own IR check's 220.3 mW and 133.9 mW at 1.25 times the sign-off power check's instance power); the SRAM figures are estimates | run 9, aa71855 | figure |
 
 ## Open
