@@ -8,23 +8,32 @@ takes ``pay_`` and ``desc_``. The two instances have nothing in common but the s
 clock, reset, test controls and scan ports. The behaviour at the ports is given in Interface and the design in
 Specification.
 
-The layout figures in this document come from one older layout: run 5 with its second global and detailed
-routing, as listed in Runs and described in the run record Second routing, with the power and drop figures of
-the record First whole sign-off runs on the same layout. That layout still has the floorplan's outline of
-277.776 um by 185.760 um and no timing repair after the clock tree. Every such figure will be replaced by the
-figure of the final layout, whose outline is fixed at 313.200 um by 209.520 um.
+The layout figures in this document come from run 9's final database, which the final stage made from the
+routed database of the second ECO round (``build/rge/final.odb`` from ``5_4_eco2.odb``). They are read from the
+views and bump files written from that database, from the sign-off run of its layout, deck and timing groups and
+from the own checks run on it, as the run record Run 9 gives in section Final database of the second round.
+Commit 77cfa18 landed these figures. The outline is 313.200 um by 209.520 um.
+
+This layout is not signed off. Its sign-off run reads setup -149.08 ps at SS, hold -16.59 ps at FF, 46 pins
+over the slew limit at SS and a static drop of 3.32% on VSS against the specification's 2.4%. Each of these
+stands with its cause among the open items in ``signoff/pending``. The run's clocks, routing, macros, sdc,
+constrained and exceptions checks had not reported when its figures were landed, and its function and logic
+groups were not run on this database, so no figure here comes from them. Where a figure was not measured on
+run 9, the text says so.
 
 Clocks
 ------
 
 ``clk`` is the core clock at 943 ps (1.06 GHz). ``scan_clk`` is the scan shift clock at 10 ns (100 MHz) and is
 used only while ``test_mode`` is 1. Inside the block ``rge_clock_mux`` selects one of them for the single clock
-tree, so no path crosses between them. The mux is one AO21 cell at the root of the tree, with ``clk`` passing
-while ``test_mode`` is 0. Every register that meets a port is clocked by that tree, and the ports of each
-interface are timed against ``clk`` in the ``func`` mode and against ``scan_clk`` in the ``shift`` mode.
+tree, so no path crosses between them. In the netlist of run 9's final database the mux is an AO21 cell at the
+root of the tree, which passes ``clk`` while ``test_mode`` is 0 and takes ``scan_clk`` from an AND2 cell enabled
+by ``test_mode``. Every register that meets a port is clocked by that tree, and the ports of each interface
+are timed against ``clk`` in the ``func`` mode and against ``scan_clk`` in the ``shift`` mode.
 
 The timing models carry the insertion delay of the routed tree from the ``clk`` pin to the registers, and the
-top must balance its own tree to it. The ``clk`` pin loads its driver with 24.4 fF.
+top must balance its own tree to it. In the models of run 9's final database the ``clk`` pin loads its driver
+with 22.3 fF at SS and 22.5 fF at FF.
 
 .. list-table::
    :header-rows: 1
@@ -33,16 +42,19 @@ top must balance its own tree to it. The ``clk`` pin loads its driver with 24.4 
      - Shortest insertion delay (ps)
      - Longest insertion delay (ps)
    * - SS
-     - 374.5
-     - 508.1
+     - 373.7
+     - 446.3
    * - TT
-     - 283.4
-     - 388.9
+     - 286.0
+     - 342.3
    * - FF
-     - 230.2
-     - 323.6
+     - 235.5
+     - 284.0
 
-These are the rising-edge clock tree paths of the models written from the run 5 layout.
+These are the rising-edge clock tree paths of the models written from run 9's final database. On that database
+the own port clock check passes at SS and FF. The largest skew among one interface's registers is 38.5 ps at
+SS, in the scan group, against a limit of 47.2 ps. Sign-off's clocks check did not report on it, so the block
+has no sign-off skew figure for run 9.
 
 Reset
 -----
@@ -58,14 +70,16 @@ The block enables no connection by itself after reset. Connections are enabled b
 connection 255 of ``rx_``, so the chip must route those packets from its control path into the RDMA receive
 engine's stream. A configuration packet is executed only after every queued credit return has been taken on
 ``cred_``, so the transmit side must keep taking returns while software enables or disables connections. Each
-instance can be reset alone, and a reset of one instance does not disturb the other.
+instance can be reset alone, and a reset of one instance does not disturb the other. The four-state reset
+simulation passes on the netlist of run 9's final database.
 
 Ports and timing budgets
 ------------------------
 
 A budget is the delay outside the block in the named direction, counted from the mean clock arrival at the
-block's registers. Each interface's return signal (``tready`` or ``ready``) has the same budget as its data, and
-the minimum outside delay is 0 in both modes.
+block's registers. Each interface's return signal (``tready`` or ``ready``) has the same budget as its data,
+and the minimum outside delay is 0 in both modes. Edges and pin counts are those of the abstract of run 9's
+final database.
 
 .. list-table::
    :header-rows: 1
@@ -126,13 +140,14 @@ are constant (credits returned, always 1). The 360 ps of ``rx_`` assume that the
 next to the block's west edge.
 
 Pin sides follow the data flow. The pins on the west and east edges are on M4, those on the north and south
-edges on M5. The ``rx_`` and ``pay_`` pins are spread along the middle of their edges. Each instance should be
-placed with its west edge toward its RDMA receive engine and its east edge toward the host DMA engine.
+edges on M5. In run 9's abstract the ``rx_`` pins are spread from y 92.4 um to 121.0 um of the west edge and
+the ``pay_`` pins from y 88.5 um to 120.8 um of the east edge. Each instance should be placed with its west edge
+toward its RDMA receive engine and its east edge toward the host DMA engine.
 
-The table gives the models' arcs at each interface, relative to the rising edge at the ``clk`` pin, at an input
-slew of 25 ps and an output load of 4 fF. A setup value below 0 means that data may arrive after the edge at
-the pin, because the registers are clocked one insertion delay later. The earliest clock-to-output is that of
-the flat block, since the models hold the latest only (see Hand-off views).
+The table gives the arcs of the models of run 9's final database at each interface, relative to the rising
+edge at the ``clk`` pin, with the clock-to-output at an output load of 4 fF. The check values do not depend on
+the input slew. A setup value below 0 means that data may arrive after the edge at the pin, because the
+registers are clocked one insertion delay later.
 
 .. list-table::
    :header-rows: 1
@@ -141,40 +156,41 @@ the flat block, since the models hold the latest only (see Hand-off views).
    * - Interface
      - Setup at SS, largest (ps)
      - Hold at FF, largest (ps)
-     - Clock-to-output at SS, latest (ps)
-     - Clock-to-output at FF, earliest, flat (ps)
+     - Clock-to-output at SS (ps)
+     - Clock-to-output at FF (ps)
    * - ``rx_``
-     - -274.2
-     - 239.0
-     - 643.5
-     - 361.6
+     - -177.7
+     - 209.4
+     - 611.6
+     - 359.9
    * - ``buf_``
-     - -245.1
-     - 226.3
-     - 632.7
-     - 362.0
+     - -217.7
+     - 209.0
+     - 700.0
+     - 415.1
    * - ``pay_``
-     - -23.2
-     - 222.4
-     - 650.8
-     - 312.4
+     - +1.3
+     - 198.7
+     - 622.5
+     - 360.1
    * - ``desc_``
-     - -166.2
-     - 217.5
-     - 652.5
-     - 308.2
+     - -67.6
+     - 200.4
+     - 694.8
+     - 394.3
    * - ``cred_``
-     - -81.5
-     - 200.1
-     - 669.1
-     - 338.2
+     - -20.7
+     - 157.4
+     - 743.1
+     - 431.5
    * - scan
-     - -207.4
-     - 235.9
-     - 738.4
-     - 326.0
+     - -198.5
+     - 207.9
+     - 691.9
+     - 418.5
 
-The figures are those of the read-back of the run 5 layout's models.
+A model holds the latest clock-to-output only. In the read-back of run 9's views the flat block's earliest
+clock-to-output comes up to 33.6 ps sooner at SS, 21.8 ps at TT and 16.2 ps at FF (see Hand-off views).
 
 Posted buffers
 --------------
@@ -223,13 +239,13 @@ and its flops hold shifted data until a full reset has passed through them.
 Scan chains
 -----------
 
-Every flop is a scan flop in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In the final database of
-run 5 the chains hold 1,791 flops (chains 0, 2, 6 and 13) or 1,792 flops (the others), 28,668 in all, and take
-1,792 shifts of ``scan_clk`` (17.9 us) to load. The scan flops have only an inverted output, so each stage
-inverts. A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many shifts as the chain is long,
-inverted when that length is odd. The stitch stage writes the length and the first and last flop of each chain to
-``build/rge/reports/scan_chains.txt``, which the ATPG set-up takes as its chain definition. The SRAM macros are
-not on the chains, and their output registers are.
+Every flop is a scan flop in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 9's final database
+the chains hold 3,205 or 3,206 flops, 51,282 in all, and take 3,206 shifts of ``scan_clk`` (32.1 us) to load.
+The chain check and the scan shift simulation pass on that database and its netlist. The scan flops have only
+an inverted output, so each stage inverts. A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many
+shifts as the chain is long, inverted when that length is odd. The stitch stage writes the length and the first
+and last flop of each chain to ``build/rge/reports/scan_chains.txt``, which the ATPG set-up takes as its chain
+definition. The SRAM macros are not on the chains, and their output registers are.
 
 In the functional mode ``scan_out`` shows the last flop of each chain, which is a data register, so it carries
 no meaning there and may be unknown after reset.
@@ -246,30 +262,17 @@ of the abstract, the bump of row ``j`` and column ``i`` (both from 0) stands at
 x = (W - 50 (columns - 1)) / 2 + 50 i and y = (H - 50 (rows - 1)) / 2 + 50 j, for a die of W by H. Bump A1
 (row 0, column 0) is VDD, and a bump is VDD where row and column add up to an even number. Rows are lettered A
 to D from south to north and columns numbered 1 to 6 from west to east. Each pad is 16 um wide and lies over the M9
-straps of its own net. On the run 5 layout those were 1.6 um wide and repeated every 8 um, two under a pad; the
-grid of the fixed outline has M9 straps 2.0 um wide on a 5 um pitch for each net, three under a pad.
+straps of its own net. In run 9's abstract those straps are 2.0 um wide on a 5 um pitch for each net, so three
+lie under each pad.
 
-.. list-table::
-   :header-rows: 1
+On run 9's final database the die is 313.200 um by 209.520 um and the array is 6 by 4, with 12 bumps on each
+rail and bump A1 centred at x 31.600 um, y 29.760 um. ``signoff/rge_bumps.txt`` gives each bump's name, rail,
+centre and pad size, and ``signoff/rge_power.toml`` the feed points on the M9 straps under each pad that
+sign-off uses (12 under each bump, 144 on each rail). Both are written by ``scripts/bumps.tcl``. ``make bumps``
+on run 9's final database wrote them again, identical to the committed copies.
 
-   * - Outline
-     - Die (um)
-     - Array
-     - Bump A1 centre (um)
-   * - Run 5 layout
-     - 277.776 by 185.760
-     - 6 by 4, 12 on each rail
-     - 13.888, 17.880
-   * - Fixed outline
-     - 313.200 by 209.520
-     - 6 by 4, 12 on each rail
-     - 31.600, 29.760
-
-``signoff/rge_bumps.txt`` gives each bump's name, rail, centre and pad size, and ``signoff/rge_power.toml`` the
-feed points on the M9 straps under each pad that sign-off uses. Both are written by ``scripts/bumps.tcl`` from
-the grid database, and ``make bumps`` writes them again and compares them with the committed copies. The
-committed copies are those of the fixed outline's grid database (12 feed points under each bump, 144 on each
-rail).
+In that database M8 and M9 carry only the supply straps (own targets check). Sign-off's routing check, which
+also holds signal nets to M7, did not report on it.
 
 Power
 -----
@@ -282,31 +285,37 @@ Power
      - Value
      - Source
    * - Power of the power virus
-     - 156.5 mW, 107.4 mW of it in the SRAMs
-     - Sign-off power check, run 5 layout
+     - 176.2 mW, 107.1 mW of it in the 13 SRAM macros
+     - Sign-off power check, run 9 final database
    * - Supply current at 0.7 V
-     - 224 mA on each rail, 18.6 mA for each bump
+     - 252 mA on each rail, 21.0 mA for each bump
      - From the power above
    * - Static drop at the power virus' power
-     - 4.05% on VDD, 5.45% on VSS (limit 2.4%)
-     - Sign-off drop check, run 5 layout
-   * - Static drop at 1.25 times that power, each rail fed at its own bumps
-     - 4.55% on VDD, 5.89% on VSS (limit 3%)
-     - Own check by rail, run 5 layout
+     - VDD 1.54% (10.8 mV), passes. VSS 3.32% (23.2 mV), fails. Limit 2.4%
+     - Sign-off drop check, run 9 final database
+   * - Static drop at 1.25 times that power (220.3 mW, 133.9 mW in the macros), each rail fed at its own bumps
+     - VDD 1.81%, passes. VSS 3.57%, fails. Limit 3%
+     - Own check by rail, run 9 final database
    * - Planned power of the power virus
      - 86 mW
      - Specification, Power, for the planned 10,000 flops
 
+Of the macros' 107.1 mW, 56.1 mW is the power of their Liberty views and 51.0 mW the figures for each macro that
+the sign-off configuration adds.
+
 The block's static drop is its own part of the chip's drop budget, measured from its bumps to its cells, and the
-drop of the package and of the chip's bump feed adds to it. The drop limit is not met on the run 5 layout,
-whose state RAMs stand in the south-west corner between bumps.
+drop of the package and of the chip's bump feed adds to it. On run 9's final database VDD meets both limits and
+VSS fails both. The worst VSS drop lies at ``clkmacro_7`` (x 5.6 um, y 34.6 um) in the south-west corner, where
+the state RAMs and their clock buffers stand between bumps. The hot-spot straps over the register files lower
+the drop. Without them the own check by rail reads 3.42% on VDD and 4.81% on VSS on the same database. The run
+record Run 9 shows the maps of both grids on one colour scale.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views below from the final routed database into ``build/rge/views``. How each is made
-and checked is given in the document Hand-off views. The views of the run 5 layout were written and read back as
-the table gives.
+and checked is given in the document Hand-off views. The views of run 9's final database were written and read
+back as the table gives, and their view check passed.
 
 .. list-table::
    :header-rows: 1
@@ -327,23 +336,24 @@ the table gives.
      - ``read_verilog`` and ``link_design`` in OpenROAD, no physical-only cell
    * - Parasitics
      - ``rge.spef``
-     - ``read_spef`` on the netlist: 2,193 drivers without parasitics, all without a load, the same as the flat
-       final netlist with the flow's SPEF
+     - ``read_spef`` on the netlist, no driver without parasitics has a load. How many drivers lack parasitics
+       was not recorded for run 9
    * - Constraints
      - ``rge_func.sdc``, ``rge_shift.sdc``, ``rge_func_views.sdc``
-     - ``read_sdc`` on the netlist, each in a mode of its own, without a warning
+     - ``read_sdc`` on the netlist, each in a mode of its own, without a warning. Sign-off's sdc, constrained
+       and exceptions checks did not report on run 9's final database
    * - Timing models
      - ``rge_ss.lib``, ``rge_tt.lib``, ``rge_ff.lib``
      - ``read_liberty`` without a warning, 383 setup, 382 hold and 509 clock-to-output arcs each, each corner
        faster than the next slower one at every output, and compared with the flat block below
    * - Bump assignment
      - ``signoff/rge_bumps.txt``
-     - Committed from the fixed outline's grid database and centred on that outline. ``make bumps`` has not
-       yet been run on a final database of the fixed outline
+     - Written again by ``make bumps`` from run 9's final database, identical to the committed copy
 
 Each model was instantiated in a generated top in OpenROAD, from ``rge.lef`` and its Liberty, and compared port
 by port with the flat final netlist and its SPEF in OpenSTA, at the same corner and constraints, an input slew of
-25 ps and an output load of 4 fF. The limit is 10 ps. The run record View read-back gives the details.
+25 ps and an output load of 4 fF. The limit is 10 ps. The run record View read-back gives the details in
+section Run 9's final database.
 
 .. list-table::
    :header-rows: 1
@@ -354,42 +364,47 @@ by port with the flat final netlist and its SPEF in OpenSTA, at the same corner 
      - Clock-to-output, latest (ps)
      - Clock-to-output, earliest (ps)
    * - SS
-     - -4.4
-     - +4.0
-     - -5.7
-     - +23.2
+     - -8.34
+     - +8.35
+     - -1.92
+     - +33.64
    * - TT
-     - -5.4
-     - +5.4
-     - -4.3
-     - +15.5
+     - -8.33
+     - +8.35
+     - -1.49
+     - +21.83
    * - FF
-     - -5.5
-     - +5.5
-     - -3.0
-     - +11.9
+     - -7.52
+     - +7.53
+     - -1.15
+     - +16.15
 
-Each entry is the largest difference over the ports, model less flat block. The checks and the latest
-clock-to-output are within the limit. At an input slew of 0, which is how the models are written, they agree
-within 0.9 ps, so the differences above are the models' lack of slew dependence. The earliest clock-to-output
-exceeds the limit, because a model holds the latest clock-to-output only and the top takes it for hold as well.
-Until the models carry an early arc, hold at the top's registers that the block's outputs feed must keep a
-margin of 24 ps at SS, 16 ps at TT and 12 ps at FF, or be timed flat with ``rge.v``, ``rge.spef`` and the
-constraints.
+Each entry is the largest difference over the ports, model less flat block, on run 9's final database. The
+checks and the latest clock-to-output are within the limit. The earliest clock-to-output exceeds it at every
+corner (at SS on 509 ports, worst at ``cred_valid``), because a model holds the latest clock-to-output only and
+the top takes it for hold as well. Until the models carry an early arc, hold at the top's registers that the
+block's outputs feed must keep a margin of 34 ps at SS, 22 ps at TT and 17 ps at FF, or be timed flat with
+``rge.v``, ``rge.spef`` and the constraints. On run 5's layout the two sides agreed within 0.9 ps at an input
+slew of 0, which is how the models are written, so the other differences were taken to be the models' lack of
+slew dependence. That comparison was not repeated on run 9.
 
 ``rst_n`` is bounded in ``func`` by ``set_max_delay`` without clock latency, which a Liberty arc cannot carry.
-Its setup arc counts the clock latency instead, so the top must bound the path to ``rst_n`` itself. Inside the
-block the path takes 150 ps at SS, which leaves 793 ps of the period to the pin.
+Its setup arc counts the clock latency instead, so the top must bound the path to ``rst_n`` itself. In the
+sign-off run of run 9's final database the bound leaves 782.8 ps at SS, so the path inside the block takes
+160.2 ps of the period.
 
 SRAM models
 -----------
 
 The SRAM macros have typical timing and power views only. Sign-off derates their delays by 10% at every corner,
-and these results rest on them and are estimates:
+and these results of run 9's final database rest on them and are estimates:
 
-* the power, of which the SRAMs draw 107.4 of 156.5 mW, and the supply current
+* the power, of which the SRAMs draw 107.1 of 176.2 mW, and the supply current
 * the static drop, at 1.0 and at 1.25 times the power virus' power
-* the block's internal setup and hold at the SRAM pins, and the planned 86 mW
+* the block's internal setup and hold at the SRAM pins, among them the worst setup endpoint of sign-off
+  (``wdata_in`` of ``u_desc_ram_0``, -149.08 ps at SS)
+* the planned 86 mW
 
-The worst path at every port, for setup and for hold, runs between the port and a flop and passes through no
-SRAM, so the port figures of this document do not rest on the SRAM views.
+Sign-off's macros check did not report on run 9's final database. On run 5's layout the worst path at every
+port, for setup and for hold, ran between the port and a flop and passed through no SRAM. That was not read
+again on run 9, so whether the port figures of this document rest on the SRAM views is not known for run 9.
