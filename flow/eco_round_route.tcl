@@ -1,6 +1,5 @@
-# Fill and the detailed router on a further ECO round's routes (flow/eco_round.tcl), one attempt a
-# session as in the first round's route (flow/eco_route.tcl, flow/route_retry.tcl). ECO_TO names the
-# round's databases.
+# Fill and the detailed router on an ECO round's routes, one attempt a session (flow/route_retry.tcl).
+# ECO_TO names the round's databases.
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl

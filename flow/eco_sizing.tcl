@@ -1,29 +1,31 @@
-# An ECO round by sizing on a routed ECO database, on its extracted wires. Run 9's second round
-# (flow/eco_round.tcl) judged the nets that it changed on the placement estimate, and on their routed
-# wires in the front FIFO setup fell from +10.93 to -149.08 ps (runs/layout_run9.rst). Here setup is
-# repaired by sizing and threshold voltage alone, which keep every net's pins, and the extracted
-# parasitics are read again after each pass, so that each pass judges the nets of the cells that it
-# changed on their routed wires. A threshold voltage swap keeps the cell's pins and metal (the kit's
-# L, R and SL abstracts differ in their implant layers only), so such a cell keeps its wires.
-# ECO_FROM names the routed database, its SPEF and router report, ECO_TO this round's databases.
+# An ECO round on a routed database and its extracted wires. Setup is repaired by sizing and threshold
+# voltage alone, which keep every net's pins, and the extracted parasitics are read again after each
+# pass, so that each pass judges the nets of the cells that it changed on their routed wires. On run 9
+# two rounds that buffered and cloned judged their new nets on the placement estimate, and on the
+# routed wires in the front FIFO setup fell from +5.04 to -135.47 ps and from +10.93 to -149.08 ps
+# (runs/layout_run9.rst). A threshold voltage swap keeps the cell's pins and metal (the kit's L, R and
+# SL abstracts differ in their implant layers only), so such a cell keeps its wires.
+# ECO_FROM names the routed database and its router report, ECO_SPEF its extracted parasitics and
+# ECO_TO this round's databases.
 set flow_corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
+set eco_spef $::env(ECO_SPEF)
 open_database $build/$eco_from.odb
 set block [ord::get_db_block]
 
-# As in the first round, the global router's callbacks crash on the first changed cell (a threshold
-# voltage swap here, GlobalRouter::addDirtyNet) unless it is queried once after its routes are cleared.
+# The global router's callbacks crash on the first changed cell (a threshold voltage swap here,
+# GlobalRouter::addDirtyNet) unless it is queried once after its routes are cleared.
 grt::clear_route_guides
 puts "global routes after clearing: [grt::have_routes]"
 remove_fillers
 estimate_parasitics -placement
 proc read_extracted {} {
-  global flow_corners build eco_from
+  global flow_corners build eco_spef
   foreach corner $flow_corners {
-    read_spef -corner $corner $build/$eco_from.spef
+    read_spef -corner $corner $build/$eco_spef.spef
   }
 }
 read_extracted

@@ -34,7 +34,7 @@ define openroad_stage
 endef
 
 .PHONY: flow_force synth floorplan grid scan global-place repair place place-report check-floorplan \
-  check-floorplan-narrowed stitch cts clock-report global-route route eco eco3 final gds layout
+  check-floorplan-narrowed stitch cts clock-report global-route route eco eco2 final gds layout
 flow_force:
 
 # synthesis
@@ -122,7 +122,7 @@ clock-report: $(FLOW_BUILD)/4_2_cts.odb
 	@DB=$(FLOW_BUILD)/4_2_tree.odb FLOW_HOME=$(FLOW_HOME) FLOW_VT="$(FLOW_VT)" openroad -no_init -exit scripts/clock_report.tcl
 
 # global routing and repair on its estimate
-$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/4_2_cts.odb flow/global_route.tcl flow/route_layers.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/4_2_cts.odb flow/global_route.tcl flow/enable_split.tcl flow/route_layers.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/global_route.sha256
 	$(call openroad_stage,flow/global_route.tcl,$@)
 
@@ -140,13 +140,16 @@ $(eval $(call content_stamp,route_extract,$(FLOW_BUILD)/5_2_route.odb flow/route
 $(FLOW_BUILD)/5_2_extract.spef: $(FLOW_BUILD)/stamps/route_extract.sha256
 	$(call openroad_stage,flow/route_extract.tcl,$@)
 
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/reports/5_2_route_drc.rpt $(FLOW_BUILD)/5_2_extract.spef flow/eco.tcl flow/route_layers.tcl $(FLOW_COMMON)))
+# Setup is repaired by sizing and threshold voltage on the extracted wires, then slew and hold with new
+# cells (flow/eco_sizing.tcl), and the detailed router routes what changed (flow/eco_round_route.tcl).
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_extract.spef $(FLOW_BUILD)/reports/5_2_route_drc.rpt flow/eco_sizing.tcl flow/route_layers.tcl $(FLOW_COMMON),5_2_route 5_2_extract 5_3_eco))
+$(FLOW_BUILD)/5_3_eco_grt.odb: export ECO_FROM := 5_2_route
+$(FLOW_BUILD)/5_3_eco_grt.odb: export ECO_SPEF := 5_2_extract
+$(FLOW_BUILD)/5_3_eco_grt.odb: export ECO_TO := 5_3_eco
 $(FLOW_BUILD)/5_3_eco_grt.odb: $(FLOW_BUILD)/stamps/eco.sha256
 	@rm -f $(FLOW_BUILD)/reports/5_3_eco_access_nets.txt
-	$(call openroad_stage,flow/eco.tcl,$@)
+	$(call openroad_stage,flow/eco_sizing.tcl,$@)
 
-# fill and the detailed router on the ECO's routes, in a session of its own
-$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_route.tcl flow/route_retry.tcl $(FLOW_COMMON)))
 # Each attempt is a session of its own; one that stops on a pin without access (exit code 3) lists
 # that pin's net, and the next removes the listed nets' wires before it routes (flow/route_retry.tcl).
 # The list belongs to the global routes that the stage starts from, so it is cleared when they are
@@ -166,50 +169,36 @@ define eco_route_stage
 	if [ $$status -ne 0 ]; then rm -f $(FLOW_BUILD)/$(2).odb; tail -40 $(FLOW_BUILD)/logs/$(2).log; exit 1; fi
 	@tail -1 $(FLOW_BUILD)/logs/$(2).log
 endef
+$(eval $(call content_stamp,eco_route,$(FLOW_BUILD)/5_3_eco_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_3_eco))
+$(FLOW_BUILD)/5_3_eco.odb: export ECO_TO := 5_3_eco
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/eco_route.sha256
-	$(call eco_route_stage,flow/eco_route.tcl,5_3_eco)
+	$(call eco_route_stage,flow/eco_round_route.tcl,5_3_eco)
 
 # reports and parasitics that a stage writes beside its database
 $(FLOW_BUILD)/reports/5_2_route_drc.rpt: $(FLOW_BUILD)/5_2_route.odb ;
 $(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/reports/5_3_eco_drc.rpt: $(FLOW_BUILD)/5_3_eco.odb ;
 
-# A second ECO round on the first round's routed database and its extracted wires (flow/eco_round.tcl),
-# and its route (flow/eco_round_route.tcl).
-$(eval $(call content_stamp,eco2,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/reports/5_3_eco_drc.rpt flow/eco_round.tcl flow/route_layers.tcl $(FLOW_COMMON),5_3_eco 5_4_eco2))
+# A further sizing round on the first round's routed database and its route, outside the chain to the
+# final database.
+$(eval $(call content_stamp,eco2,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/reports/5_3_eco_drc.rpt flow/eco_sizing.tcl flow/route_layers.tcl $(FLOW_COMMON),5_3_eco 5_3_eco 5_4_eco2))
 $(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_FROM := 5_3_eco
+$(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_SPEF := 5_3_eco
 $(FLOW_BUILD)/5_4_eco2_grt.odb: export ECO_TO := 5_4_eco2
 $(FLOW_BUILD)/5_4_eco2_grt.odb: $(FLOW_BUILD)/stamps/eco2.sha256
 	@rm -f $(FLOW_BUILD)/reports/5_4_eco2_access_nets.txt
-	$(call openroad_stage,flow/eco_round.tcl,$@)
+	$(call openroad_stage,flow/eco_sizing.tcl,$@)
 
 $(eval $(call content_stamp,eco2_route,$(FLOW_BUILD)/5_4_eco2_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_4_eco2))
 $(FLOW_BUILD)/5_4_eco2.odb: export ECO_TO := 5_4_eco2
 $(FLOW_BUILD)/5_4_eco2.odb: $(FLOW_BUILD)/stamps/eco2_route.sha256
 	$(call eco_route_stage,flow/eco_round_route.tcl,5_4_eco2)
 
-# A third round by sizing alone on the second round's routed database, judged again on its extracted
-# wires after each pass (flow/eco_sizing.tcl), and its route. It is not in the chain to the final
-# database: on run 9 its passes reached -134.41 ps on the extracted wires, no better than the first
-# round's route, and its route was not run.
-$(FLOW_BUILD)/5_4_eco2.spef $(FLOW_BUILD)/reports/5_4_eco2_drc.rpt: $(FLOW_BUILD)/5_4_eco2.odb ;
-$(eval $(call content_stamp,eco3,$(FLOW_BUILD)/5_4_eco2.odb $(FLOW_BUILD)/5_4_eco2.spef $(FLOW_BUILD)/reports/5_4_eco2_drc.rpt flow/eco_sizing.tcl flow/route_layers.tcl $(FLOW_COMMON),5_4_eco2 5_5_eco3))
-$(FLOW_BUILD)/5_5_eco3_grt.odb: export ECO_FROM := 5_4_eco2
-$(FLOW_BUILD)/5_5_eco3_grt.odb: export ECO_TO := 5_5_eco3
-$(FLOW_BUILD)/5_5_eco3_grt.odb: $(FLOW_BUILD)/stamps/eco3.sha256
-	@rm -f $(FLOW_BUILD)/reports/5_5_eco3_access_nets.txt
-	$(call openroad_stage,flow/eco_sizing.tcl,$@)
+eco: $(FLOW_BUILD)/5_3_eco.odb
 
-$(eval $(call content_stamp,eco3_route,$(FLOW_BUILD)/5_5_eco3_grt.odb flow/eco_round_route.tcl flow/route_retry.tcl $(FLOW_COMMON),5_5_eco3))
-$(FLOW_BUILD)/5_5_eco3.odb: export ECO_TO := 5_5_eco3
-$(FLOW_BUILD)/5_5_eco3.odb: $(FLOW_BUILD)/stamps/eco3_route.sha256
-	$(call eco_route_stage,flow/eco_round_route.tcl,5_5_eco3)
-
-eco: $(FLOW_BUILD)/5_4_eco2.odb
-
-eco3: $(FLOW_BUILD)/5_5_eco3.odb
+eco2: $(FLOW_BUILD)/5_4_eco2.odb
 
 # final database, DEF, netlist and extracted timing
-$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_4_eco2.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,final,$(FLOW_BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/final.sha256
 	$(call openroad_stage,flow/final.tcl,$@)
 

@@ -4,6 +4,12 @@ source flow/setup.tcl
 open_database $build/4_2_cts.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The gate clones' scan enable nets are split here, before the router lays them out, rather than by
+# the ECO on routed wires (run 9's second round split 358 nets after two routes).
+source flow/enable_split.tcl
+detailed_placement
 
 # Clock nets run on M4 to M7, and the tree's trunk gets twice the spacing on M5 to M7. With M5 as the
 # lowest clock layer, the 6,682 clock nets (the cloned gates' branches among them) left overflow after
@@ -47,6 +53,21 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/5
 # is repaired after the clock tree and again by the ECO on extracted wires: here, on 4,233 endpoints of
 # run 6, it took 15 minutes for its first ten iterations.
 set_wire_rc -clock -layer M5
+
+# Signal wire capacitance for the estimate, raised by 1.15 on M2 to M7. On run 9 the extracted wires of
+# nets of 10 to 80 fF carried 1.13 to 1.20 times the capacitance of this estimate at the same
+# resistance, so the same length and layers (runs/trials/spef_compare.py), and the routed database read
+# -53.45 ps where its global routes read +3.55 ps. With the capacitance raised by 1.15 the same global
+# routes read -32.65 ps and the 55 of the extracted 100 worst endpoints in its worst 300 differ from
+# the extracted slack by +2.9 ps in the median (runs/layout_run10.rst, section Calibration).
+set wire_cap_scale 1.15
+foreach scene [sta::scenes] {
+  foreach layer_name {M2 M3 M4 M5 M6 M7} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
+      [expr {[est::layer_capacitance $layer $scene] * $wire_cap_scale}]
+  }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -56,10 +77,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# Hold before the router, on the same estimate at SS and FF. Run 9 left hold to the ECO, whose 1,071
+# buffers on routed wires were rerouted through the front FIFO and cost setup there. On run 9's routed
+# database most hold misses were within 6 ps at FF, hence the 8 ps margin; the setup guard is the
+# setup repair's.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 8 -setup_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_hold.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max

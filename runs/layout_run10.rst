@@ -1,0 +1,161 @@
+Run 10: global routing on a calibrated wire estimate, with scan enable and hold repaired before the router
+============================================================================================================
+
+Run 9's three ECO rounds on routed wires missed setup (``layout_run9.rst``). Its detailed route read
+-53.45 ps on its extracted wires where its global routes had read +3.55 ps, and each ECO round then lost
+more on the nets that it changed. Run 10 takes run 9's clock tree database (``4_2_cts.odb``, the same frozen
+RTL, outline, floorplan, grid, placement and tree) and changes what comes before the detailed router, so that
+the router starts from a design that is timed on the wires that it will lay.
+
+Calibration
+-----------
+
+The global routes of run 9 (``5_1_grt.odb``) and its detailed route (``5_2_route.odb``, before any ECO) hold
+the same netlist. ``runs/trials/grt_calibration.tcl`` wrote the global-route estimate as SPEF and timed both
+at SS, and ``runs/trials/spef_compare.py`` compared the two SPEF files net by net (169,959 nets with the same
+name in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated capacitance
+     - Nets
+     - Extracted over estimated capacitance (sum)
+     - Extracted over estimated resistance (median)
+   * - below 1 fF
+     - 116,509
+     - 0.76
+     - 0.69
+   * - 1 to 2 fF
+     - 24,566
+     - 1.03
+     - 0.89
+   * - 2 to 5 fF
+     - 12,639
+     - 1.08
+     - 0.94
+   * - 5 to 10 fF
+     - 6,014
+     - 1.10
+     - 0.96
+   * - 10 to 20 fF
+     - 7,911
+     - 1.16
+     - 0.99
+   * - 20 to 40 fF
+     - 2,204
+     - 1.13
+     - 0.99
+   * - 40 to 80 fF
+     - 115
+     - 1.20
+     - 1.01
+
+On the nets that carry wire delay the router laid the length and layers that global routing planned (the
+resistance agrees within 1%), but the wires carry 13% to 20% more capacitance than the estimate gives, up to
+1.9 times on single nets at the same resistance: neighbours at minimum spacing add coupling that the
+per-layer figures of the estimate leave out. The worst extracted path of run 9 before its ECO
+(``u_walker.ahead_slot[0]`` to ``u_walker.context_in[124]``, -53.45 ps) has a ``NAND2x1`` driving
+``_090958_``, estimated at 10.6 fF and extracted at 15.9 fF, and 131 ps of delay at that cell.
+
+``runs/trials/grt_cscale.tcl`` timed the same global routes with the capacitance of M2 to M7 raised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Worst setup at SS
+     - TNS
+     - Extracted less estimated slack, median over the extracted 100 worst endpoints found in the estimate's
+       300 worst
+   * - Global routes as estimated
+     - +3.55 ps
+     - 0
+     - -28.7 ps (23 found)
+   * - Capacitance times 1.10
+     - -18.43 ps
+     - -2,308 ps
+     - -8.5 ps (42 found)
+   * - Capacitance times 1.15
+     - -32.65 ps
+     - -10,426 ps
+     - +2.9 ps (55 found)
+   * - Capacitance times 1.20
+     - -48.75 ps
+     - -28,762 ps
+     - +13.0 ps (65 found)
+   * - Extracted wires of the detailed route
+     - -53.45 ps
+     - -2,999 ps
+     -
+
+The factor 1.15 centres the worst endpoints, though a single net can still carry more than it gives (the worst
+extracted endpoint reads -15.15 ps on it), and it is pessimistic on the many short nets, which is why its TNS
+exceeds the extracted one. Hold was compared the same way at SS and FF (``runs/trials/grt_hold_cal.tcl``): on the
+extracted wires most hold misses lie within 6 ps at FF (``u_outq.u_stage_ram_2`` write data, scan inputs),
+and one scan input reads -28.87 ps at SS (``u_walker.buffer_context[65]/SI``) where the estimate reads +8.72 ps.
+
+Changes
+-------
+
+* ``flow/global_route.tcl`` raises the capacitance of M2 to M7 by 1.15 for its estimate, repairs setup on it
+  with 10 ps of margin (5 ps before), and then repairs hold at SS and FF with 8 ps of margin and the setup
+  guard of the setup repair, so that the router lays the hold buffers with the rest rather than the ECO
+  on routed wires. Run 9 left hold to its ECO, whose 1,071 buffers were routed through the front FIFO.
+* The scan enable nets of the gate clones are split by location in the same stage, before the global routes
+  (``flow/enable_split.tcl``, taken from run 9's second ECO round, which split 358 nets with 1,524 buffers
+  and took the slew misses on ``SE`` from 1,776 pins to none).
+* The ECO on the routed database is now one round by sizing and threshold voltage on the extracted wires
+  (``flow/eco_sizing.tcl``, run 9's third round), which keeps every net's wires but those of resized cells, then
+  slew and hold repair with new cells, and its route (``flow/eco_round_route.tcl``). The final database is
+  made from its result. The rounds of run 9 that buffered and cloned (``flow/eco.tcl``, ``flow/eco_round.tcl``)
+  and the first round's route script are removed; ``make eco2`` runs a further sizing round outside the chain.
+
+Global routing
+--------------
+
+``make global-route`` on run 9's ``4_2_cts.odb`` (5,286 s, 8 threads, peak 9.3 GB). The scan enable split put
+1,578 buffers on 342 of the 358 nets that reach a gate clone's ``SE`` pin, and legalization moved no cell more
+than 6.9 um. The global router ended without overflow after 7 extra rounds, with 36.9% of the resources (run
+9: 36.6%): M2 56.2%, M3 58.3%, M4 48.5%, M5 29.4%, M6 21.2%, M7 10.2%, 2,568,451 um. On the calibrated estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold (worst of SS and FF)
+     - Changes
+   * - Global routes, before repair
+     - -91.47 ps
+     - -6.10 ps
+     -
+   * - Slew repair
+     -
+     -
+     - 243 buffers on 131 nets, 6 cells resized
+   * - Setup repair (10 ps margin, 4,610 endpoints)
+     - -40.14 ps, 17 endpoints below the margin
+     -
+     - 1,066 cells resized (920 by threshold voltage), 56 buffers, 51 pin swaps, 3 clones; RSZ-0062
+   * - Hold repair (8 ps margin, 3,257 endpoints)
+     - -40.60 ps
+     - +6.68 ps
+     - 3,292 hold buffers
+   * - Saved ``5_1_grt.odb``
+     - **-40.60 ps at ``outq_room`` alone** (TNS -40.60 ps); the next endpoint +0.36 ps
+     - +6.68 ps
+     - 67 ``SE`` pins of front FIFO registers over the 320 ps slew limit, worst 346 ps
+
+Run 9 left its 1,071 hold buffers to the ECO on routed wires. Here 3,292 go in before the router, about a
+quarter of run 6's 14,250, on scan inputs and SRAM write data.
+
+The one endpoint left, ``outq_room``, is not a wire problem. On run 9's extracted wires its path
+(``u_outq.read_count[1]`` to ``outq_room``) runs through 20 cells, most of them SL already, and the longest
+wire on it carries 18.1 fF; it read -37.56 ps there. No repair on wires closes it, so detailed routing was started
+on this database. The slew misses are on scan enable nets of ordinary registers (32 loads each), which only
+the shift mode times, and are left to the ECO's slew repair on the extracted wires.
+
+The stage ran with ``flow/enable_split.tcl`` whose opening comment still named the second ECO round; that
+comment was changed while the stage ran, and ``make route`` then began the stage again. It was stopped at once,
+the saved database and log were kept, and the stage's content stamp now holds the files as committed.

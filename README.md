@@ -130,8 +130,8 @@ The CI of commit 138d6a5 passed in 2,564 s, and that of commit aa534fc in 2,758 
 | `make ci` | what CI runs |
 | `make synth`, `floorplan`, `grid`, `scan`, `place` | one flow stage each; a stage is redone when the content of its inputs changes |
 | `make stitch`, `cts`, `global-route`, `route`, `final`, `gds` | the stages after placement; `make layout` runs them all |
-| `make eco` | two ECO rounds, each a timing and design-rule repair on a routed database with its extracted parasitics and then an incremental route: the first on the detailed route (`build/rge/5_3_eco.odb`), the second on the first's result (`build/rge/5_4_eco2.odb`), which the final stage reads |
-| `make eco3` | a third round by sizing alone on the second's result, judged again on the extracted wires after each pass, and its route (`build/rge/5_5_eco3.odb`); not in the chain to the final database |
+| `make eco` | the ECO on the detailed route with its extracted parasitics: setup by sizing and threshold voltage, judged again on the extracted wires after each pass, then slew and hold repair, and an incremental route (`build/rge/5_3_eco.odb`), which the final stage reads |
+| `make eco2` | a further sizing round on the first's result and its route (`build/rge/5_4_eco2.odb`); not in the chain to the final database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-chains` | floorplan and chain checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/rge/views` |
