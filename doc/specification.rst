@@ -1259,6 +1259,14 @@ and SRAM clock pins over 32.8 ps at FF and 44.3 ps at SS before repair, with the
 other at FF and a worst slew of 25.3 ps. Its hold repair closed every endpoint on the placement estimate with
 9,100 buffers, 6,373 of them on scan inputs, and setup ended at -8.0 ps (``runs/layout_run7.rst``).
 
+One register is clocked late on purpose. ``outq_room``, the output queue's admission flag that the ingress
+ANDs into ``rx_tready``, is computed from the front FIFO's counts through about 20 cells, most of them SL, and on
+run 10's global routes it was the only endpoint left after setup repair, at -40.60 ps (``runs/layout_run10.rst``).
+The ECO (``flow/eco_sizing.tcl``) puts ``BUFx2`` cells (``clkskew_<n>``) in front of its clock pin, one at a time,
+while its input misses setup and the paths that it launches keep more than 50 ps, three at most. Its clock
+therefore arrives up to three buffer delays after the tree's, outside the 46 ps spread above, which is judged on
+the tree before repair. The register's hold is repaired by the ECO with the rest.
+
 Clock buffers are kept out of the box that holds the middle half of the residue cache entries (29.2 to 53.5 um by
 58.3 to 95.6 um on run 6's placement), where rotator A and the residue cache meet. While the tree is built, the
 box, widened by 5 um, is a placement blockage. Trim buffers that fall inside are moved to its nearest edge before

@@ -90,6 +90,63 @@ foreach pass {1 2} {
   report_slack "after sizing pass $pass, on the extracted wires"
 }
 
+# Useful skew
+# A register whose setup miss lies in the depth of its logic takes its clock later, through buffers of its
+# own at its clock pin, as far as the paths that it launches can give. On run 10's global routes
+# outq_room missed by 40.60 ps through 20 cells, most of them SL already, and alone (Specification,
+# section Clock tree, gives the intent and its bound). A buffer goes in only while the capture side
+# misses and the launch side has more than 50 ps, three at most. Slacks are in the libraries' ps.
+set skewed_registers {outq_room$_SDFF_PP0_}
+set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $threshold_voltages 0]]]
+proc pin_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set skew_buffers 0
+foreach name $skewed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "useful skew: no register $name"
+  }
+  set cell [get_cells [string map {\[ \\[ \] \\]} $name]]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "CLK"} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set clock_pin [$inst findITerm CLK]
+  for {set count 0} {$count < 3} {incr count} {
+    set capture [pin_slack $inputs]
+    set launch [pin_slack $outputs]
+    puts [format "useful skew: %s, %d buffers, capture slack %.2f ps, launch slack %.2f ps" \
+            $name $count $capture $launch]
+    if {$capture >= 0 || $launch <= 50} {
+      break
+    }
+    set clock_net [$clock_pin getNet]
+    set net [odb::dbNet_create $block clkskew_net_$skew_buffers]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $skew_master clkskew_$skew_buffers]
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr skew_buffers
+  }
+}
+puts "useful skew buffers: $skew_buffers"
+
 repair_timing -hold -hold_margin 5 -setup_margin 25 -verbose
 report_slack "after the repairs (placement estimate for the nets that slew and hold repair made)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

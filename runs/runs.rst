@@ -319,6 +319,15 @@ Runs
      - not run
      - not measured
      - layout_run9.rst
+   * - Run 10, global routing on the calibrated estimate (capacitance x1.15), scan enable split and hold before the router (9bba7ac)
+     - global routing (``5_1_grt.odb``), 5,286 s, peak 9.3 GB
+     - -91.47 before repair; **-40.60** after it, at ``outq_room`` alone (20 cells deep); the next endpoint +0.36
+     - -40.60
+     - -6.10 before, +6.68 after 3,292 hold buffers
+     - 0
+     - not run; 67 slew misses on register ``SE`` pins (346 ps), none on gate clones
+     - 1,578 scan enable buffers on 342 nets
+     - layout_run10.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

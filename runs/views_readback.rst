@@ -124,4 +124,4 @@ slower ones at every output); the read-back fails on the earliest clock-to-outpu
    FAIL ss: early over 10 ps at 509 ports
 
 The gap in the earliest arrival grew from 23.2 ps to 33.6 ps at SS with the larger tree and netlist of the
-frozen RTL. The integration notes keep the older layout's figures until a closed layout exists.
+frozen RTL. The integration notes (Integration, section Hand-off views) now give these figures.

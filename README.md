@@ -56,7 +56,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 | Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | 3,205 or 3,206 flops (0.03%); the shift simulation passes on the final netlist (1,268 s, Icarus) | run 9, aa71855, `tests/scan/run.sh` | met |
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | sign-off: VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57% (base grid without the hot-spot straps: 3.42% and 4.81%), maps on one scale in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on run 9's final netlist | `runs/rtl_check.rst` | open |
-| Views read back | within 10 ps | figures of an older layout | `runs/views_readback.rst` | open |
+| Views read back | within 10 ps | setup, hold and latest clock-to-output within 8.4 ps; earliest clock-to-output +33.64 ps at SS, +21.83 at TT, +16.15 at FF (`cred_valid`), which the models do not carry | run 9, aa71855, `runs/views_readback.rst` | open |
 | Routing, DRC, LVS | clean | the router's 0 violations after the second ECO round's route; sign-off DRC passes (the deck on 135 of the die's 672 windows) and LVS passes (metal traced to the cells' pins, the kit has no LVS deck); sign-off's routing check had not reported when the run was landed. 46 pins over the slew limit at SS, worst 526 ps at gate clone `ENA` | run 9, aa71855 | open (slew) |
 | Power | figure | 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (the own IR check's 220.3 mW and 133.9 mW at 1.25 times the sign-off power check's instance power); the SRAM figures are estimates | run 9, aa71855 | figure |
 
@@ -74,9 +74,8 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   second round, have none.
 - Static drop: VSS 3.32% in sign-off, at the south-west corner.
 - No whole sign-off run of run 9: its function and logic groups (the rtl check among them) were not run on the
-  final database. The views were written from it and pass their own check (`make views`); the integration
-  notes keep an older layout's figures, and release 1.0 waits for a closed layout and a clean-checkout
-  `make signoff`.
+  final database. The views were written from it and pass their own check (`make views`), and the integration
+  notes give its figures; release 1.0 waits for a clean-checkout `make signoff`.
 - Utilization at the start is 59.43% in the fixed outline (`floorplan_utilization`).
 - Design review row T1 (staging capacity with interleaved connections) is open as a stated figure.
 - Three surviving mutants (two act only with 27 or 24 contexts waiting in the walker's write buffer, where no stream has held more than 18 and a reading of the room terms, not a formal proof, bounds the waiting contexts at 23; one is shown by no port under the Interface rules).
