@@ -159,3 +159,113 @@ the shift mode times, and are left to the ECO's slew repair on the extracted wir
 The stage ran with ``flow/enable_split.tcl`` whose opening comment still named the second ECO round; that
 comment was changed while the stage ran, and ``make route`` then began the stage again. It was stopped at once,
 the saved database and log were kept, and the stage's content stamp now holds the files as committed.
+
+Detailed routing
+----------------
+
+``make route`` (``flow/detail_route.tcl`` unchanged, 14 threads, seed 1, alone on the machine) ran iterations 0
+to 20 in 6,416 s with a peak of 43.7 GB (run 9: 8,231 s, 43.5 GB) and left 6 violations, 2,152,012 um of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 to 12
+     - 13 to 20
+   * - Run 9
+     - 122,213
+     - 38,405
+     - 35,176
+     - 5,047
+     - 2,093
+     - 1,322
+     - 962
+     - 688
+     - 606, 422, 222, 168, 136
+     - 106, 69, 29, 24, 23, 23, 10, 10
+   * - Run 10
+     - 127,928
+     - 42,091
+     - 39,149
+     - 6,551
+     - 2,626
+     - 1,388
+     - 837
+     - 520
+     - 430, 338, 140, 123, 38
+     - 31, 31, 31, 7, 10, 7, 7, 6
+
+The six are two M2 spacings at ``u_walker.u_context_ram_0`` read data pins and four M3 spacings and shorts
+between signal wires and supply via stacks; the ECO takes those nets' wires away and routes them again.
+
+ECO on the extracted wires
+--------------------------
+
+``make eco`` extracted the routed database (229 s) and ran ``flow/eco_sizing.tcl`` on it (1,746 s, peak
+15.7 GB). On the extracted wires, against run 9's detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9, detailed route
+     - Run 10, detailed route
+   * - Setup at SS
+     - -53.45 ps, 485 endpoints, TNS -2,999 ps
+     - -70.64 ps at ``outq_room``, then -24.02 ps (``u_desc_ram_0`` ``wdata_in[7]``) and -21.97 ps
+       (``u_walker.context_in[122]``); 9 endpoints, TNS -134.32 ps
+   * - Hold
+     - -28.87 ps at SS, -14.44 ps at FF, 1,051 endpoints
+     - -3.50 ps at SS, -2.90 ps at FF, TNS -22.64 ps
+
+The calibrated estimate put the global routes within a few picoseconds of the extracted wires at all but three
+endpoints. ``outq_room`` lost 30 ps to its estimate.
+
+The round then ran its steps on those wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (extracted, read again after each sizing pass)
+     - Changes
+   * - Slew repair
+     -
+     - 81 buffers on 57 nets, 2 cells resized
+   * - Sizing pass 1 (41 endpoints below the 10 ps margin)
+     - -49.28 ps, TNS -75.50 ps
+     - 95 cells (16 larger, 79 by threshold voltage)
+   * - Sizing pass 2 (11 endpoints)
+     - -33.04 ps at ``outq_room`` alone
+     - 77 cells (13 larger, 64 by threshold voltage)
+   * - Useful skew at ``outq_room``
+     - capture -33.04, -17.78 and -1.68 ps with 0, 1 and 2 buffers; launch 91.99, 81.03 and 62.61 ps
+     - 3 ``BUFx2`` at its clock pin
+   * - Hold repair (5 ps margin, setup guard 25 ps, 222 endpoints)
+     - +5.05 ps at SS; hold +5.02 ps at FF, +16.31 ps at SS
+     - 229 hold buffers
+
+Each buffer at the clock pin delayed ``outq_room``'s clock by about 16 ps at SS. The slew report after the
+round lists pins up to 363 ps, on nets that the slew repair split: the extracted parasitics read again after
+the sizing passes still hold the loads that those nets gave away, so the figure overstates them until the round's
+route is extracted.
+
+The round touched 655 nets (342 of them had wires, among them the nets of the router's six violations), and
+the global router routed them without overflow.
+
+ECO route
+~~~~~~~~~
+
+``flow/eco_round_route.tcl`` (ECO_TO ``5_3_eco``). Attempt 1 stopped after about 20 minutes on a pin without
+access (DRT-1231) at ``u_outq.front[6767]/D``, net ``u_outq.bank_in[111]``, the same pin as in both of run 9's
+ECO routes, on a net that the round had left alone and whose wires it kept; attempt 2 removed that net's wires
+and stopped on ``u_outq.front[4046]/SE`` (``net13966``); attempt 3, with both nets' wires removed, was still
+routing when this record was landed. Its result and the final database follow in the next record.

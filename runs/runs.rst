@@ -328,6 +328,24 @@ Runs
      - not run; 67 slew misses on register ``SE`` pins (346 ps), none on gate clones
      - 1,578 scan enable buffers on 342 nets
      - layout_run10.rst
+   * - Run 10, detailed routing (9bba7ac)
+     - ``5_2_route.odb``, 21 iterations, 6,416 s, peak 43.7 GB
+     - **-70.64** extracted at ``outq_room``; next -24.02 (``u_desc_ram_0`` ``wdata_in[7]``)
+     - -134.32 (9 endpoints)
+     - -3.50 at SS, -2.90 at FF (TNS -22.64)
+     - 0
+     - 6 after iteration 20 (2 on M2 at ``u_context_ram_0`` pins, 4 on M3 against supply vias)
+     - run 9: -53.45 on 485 endpoints, hold -28.87
+     - layout_run10.rst
+   * - Run 10, ECO by sizing on the extracted wires and useful skew at ``outq_room`` (f0c37e3)
+     - ``5_3_eco_grt.odb``, 1,746 s, peak 15.7 GB; its route: attempts 1 and 2 stopped on pins without access, attempt 3 running at landing
+     - -49.28 and -33.04 extracted after the sizing passes; +5.05 after 3 skew buffers and hold repair (estimate)
+     - 0 (estimate)
+     - +5.02 at FF after 229 hold buffers (estimate)
+     - 0 (655 nets touched, 342 with wires)
+     - route not ended
+     - 81 slew buffers, 172 cells resized
+     - layout_run10.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
