@@ -267,5 +267,35 @@ ECO route
 ``flow/eco_round_route.tcl`` (ECO_TO ``5_3_eco``). Attempt 1 stopped after about 20 minutes on a pin without
 access (DRT-1231) at ``u_outq.front[6767]/D``, net ``u_outq.bank_in[111]``, the same pin as in both of run 9's
 ECO routes, on a net that the round had left alone and whose wires it kept; attempt 2 removed that net's wires
-and stopped on ``u_outq.front[4046]/SE`` (``net13966``); attempt 3, with both nets' wires removed, was still
-routing when this record was landed. Its result and the final database follow in the next record.
+and stopped on ``u_outq.front[4046]/SE`` (``net13966``); attempt 3 (2,517 s, peak 43.1 GB), with both nets'
+wires removed, routed: 8,100, 1,317, 859, 169, 24, 23, 23, 2 and 2 violations after iterations 0 to 8, and
+2,155,301 um of wire. The two left are the M3 spacings between signal wires and VSS via stacks at x 105.1 um,
+y 132.8 um and x 180.7 um, y 33.5 um, in the same places as after the detailed route, although the round took
+those nets' wires away and the router laid them again.
+
+On the extracted wires of ``5_3_eco.odb`` (the stage's own report at SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the round's repairs (estimate for the changed nets)
+     - After its route (extracted)
+   * - Setup at SS
+     - +5.05 ps
+     - **-50.73 ps** at ``u_desc_ram_0`` ``wdata_in[13]``, 13 endpoints, TNS -325.47 ps; the clones of
+       ``u_outq.g_front[30]``'s gate at ``ENA`` down to -43.03 ps; ``outq_room`` no longer among them
+   * - Hold
+     - +5.02 ps at FF
+     - +12.53 ps at SS, -1.78 ps at FF
+   * - Slew, capacitance, fanout
+     - slew figures overstated by the split nets' old parasitics
+     - no violation
+
+This is the best routed figure of the frozen RTL so far (run 9: -135.47 ps after its first ECO round, TNS
+-1,912 ps), but the round again lost on its route what its estimate promised, 56 ps at the descriptor RAM's
+write data, where it had read -24.02 ps before the round, and at a front FIFO gate's clones, which were not
+among the misses before it. The same pattern as in run 9's rounds, on far fewer endpoints: nets in the front
+FIFO that the round touched were judged on the placement estimate and then laid out again by the router. Which
+of the 655 touched nets carry the loss was not read before landing. The final stage was not run on this
+database, so run 10 has no final database, views, sign-off or own checks yet.

@@ -338,12 +338,12 @@ Runs
      - run 9: -53.45 on 485 endpoints, hold -28.87
      - layout_run10.rst
    * - Run 10, ECO by sizing on the extracted wires and useful skew at ``outq_room`` (f0c37e3)
-     - ``5_3_eco_grt.odb``, 1,746 s, peak 15.7 GB; its route: attempts 1 and 2 stopped on pins without access, attempt 3 running at landing
-     - -49.28 and -33.04 extracted after the sizing passes; +5.05 after 3 skew buffers and hold repair (estimate)
-     - 0 (estimate)
-     - +5.02 at FF after 229 hold buffers (estimate)
+     - ``5_3_eco.odb``; the round 1,746 s, peak 15.7 GB; its route in 3 sessions (2 pins without access), 2,517 s and 43.1 GB for the last
+     - -49.28 and -33.04 extracted after the sizing passes; +5.05 after 3 skew buffers and hold repair (estimate); **-50.73** extracted after the route (``u_desc_ram_0`` ``wdata_in``, ``g_front[30]`` clones' ``ENA``)
+     - -325.47 (13 endpoints)
+     - +5.02 at FF after 229 hold buffers (estimate); -1.78 at FF extracted
      - 0 (655 nets touched, 342 with wires)
-     - route not ended
+     - 2 after iteration 8 (M3 against VSS via stacks, as before the round); no slew, capacitance or fanout miss
      - 81 slew buffers, 172 cells resized
      - layout_run10.rst
 

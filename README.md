@@ -25,9 +25,11 @@ global-route estimate whose wire capacitance was calibrated against run 9's extr
 with hold repaired and the gate clones' scan enable nets split before routing. Its detailed route reads -70.64 ps
 at SS on its extracted wires, at `outq_room` (20 cells deep), with 9 endpoints and TNS -134.32 ps, against run 9's
 -53.45 ps on 485 endpoints and TNS -2,999 ps, and hold -3.50 ps against -28.87 ps. Its ECO, by sizing on the
-extracted wires and useful skew at `outq_room`, reaches +5.05 ps and hold +5.02 ps with the nets that it changed
-on the placement estimate. The ECO's route had not ended when this was landed, so run 10 has no final database
-yet, and the final database and figures below remain run 9's.
+extracted wires and useful skew at `outq_room`, reached +5.05 ps and hold +5.02 ps with the nets that it changed
+on the placement estimate, and after its route -50.73 ps on 13 endpoints (TNS -325.47 ps) at the descriptor RAM's
+write data and one front FIFO gate's clones, with hold -1.78 ps at FF and no slew miss: the best routed figure so
+far, not yet met. The final stage has not been run on it, so the final database and the figures below remain
+run 9's.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
 40fd519 (mutants), run 9 (`runs/layout_run9.rst`: flow scripts of commit 7adac7e to global and detailed routing,
@@ -51,7 +53,7 @@ outside the floorplan check's 56% +/- 0.5%, and the outline was not moved (`floo
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | -149.08 ps at SS in sign-off of the final database (second ECO round; 291 endpoints, TNS -8,865 ps, `u_desc_ram_0` `wdata_in` and the front FIFO gate clones' `ENA`); best -135.47 ps after the first round's route; -132.31 ps after the third round's sizing, before its route | run 9, aa71855 | open, three ECO rounds missed; run 10's detailed route -70.64 ps extracted (9 endpoints, TNS -134.32 ps), its ECO +5.05 ps before its route (route not ended) |
+| Core clock | 943 ps at SS, WNS >= 0 | -149.08 ps at SS in sign-off of the final database (second ECO round; 291 endpoints, TNS -8,865 ps, `u_desc_ram_0` `wdata_in` and the front FIFO gate clones' `ENA`); best -135.47 ps after the first round's route; -132.31 ps after the third round's sizing, before its route | run 9, aa71855 | open, three ECO rounds missed; run 10 (f0c37e3): detailed route -70.64 ps extracted (9 endpoints), after its ECO's route **-50.73 ps** (13 endpoints, TNS -325.47 ps), no final database yet |
 | Hold, both modes, SS, TT and FF | closed | -16.59 ps at FF, -11.57 ps at TT, -4.08 ps at SS on four scan inputs of `head_select` registers, in sign-off of the final database | run 9, aa71855 | open |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | spread 32.9 ps at FF, 39.2 ps at TT over 51,301 register and SRAM pins; worst slew 43.2 ps at TT | run 9, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | eebc2f5, bench | met |
@@ -75,8 +77,9 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
 
 - Setup: three ECO rounds on routed wires missed it on run 9 (best -135.47 ps after the first round's route; the
   final database of the second round reads -149.08 ps in sign-off). Run 10 moved the repair before the router,
-  on a calibrated estimate: -70.64 ps after its detailed route at one register, `outq_room`, and +5.05 ps after its
-  ECO before that ECO's route, which had not ended at landing. Each round judged the nets that it changed on the
+  on a calibrated estimate: -70.64 ps after its detailed route at one register, `outq_room`, +5.05 ps after its
+  ECO on the estimate, and -50.73 ps after that ECO's route (13 endpoints in the front FIFO and at the descriptor
+  RAM's write data), the best routed figure so far. Each round judged the nets that it changed on the
   placement estimate, which the router lays out about twice as long in the congested front FIFO, and the paths
   left are limited by the RC of long nets there. The third round (sizing alone, judged on the extracted wires)
   reached -132.31 ps before a route and is not in the chain to the final database (`runs/layout_run9.rst`).
