@@ -296,6 +296,10 @@ This is the best routed figure of the frozen RTL so far (run 9: -135.47 ps after
 -1,912 ps), but the round again lost on its route what its estimate promised, 56 ps at the descriptor RAM's
 write data, where it had read -24.02 ps before the round, and at a front FIFO gate's clones, which were not
 among the misses before it. The same pattern as in run 9's rounds, on far fewer endpoints: nets in the front
-FIFO that the round touched were judged on the placement estimate and then laid out again by the router. Which
-of the 655 touched nets carry the loss was not read before landing. The final stage was not run on this
+FIFO that the round touched were judged on the placement estimate and then laid out again by the router. The
+worst path (``u_outq.g_front_out[0].head_select[95]`` to ``wdata_in[13]``, read at SS on ``5_3_eco.spef``) is
+run 9's worst path again: the placement repair's buffer tree ``place22068``, ``place22065``, ``place22061`` and
+``place22060`` (``BUFx2`` and ``BUFx3``) drives 32.0, 45.8, 20.9 and 34.4 fF with 84, 147, 144 and 70 ps, and two
+hold buffers (``hold39787``, ``hold30512``, 61 ps) stand before the RAM pin. Which of the round's changes on this
+path and on the gate clones' ``ENA`` nets carry the loss was not read before landing. The final stage was not run on this
 database, so run 10 has no final database, views, sign-off or own checks yet.
