@@ -301,5 +301,12 @@ worst path (``u_outq.g_front_out[0].head_select[95]`` to ``wdata_in[13]``, read 
 run 9's worst path again: the placement repair's buffer tree ``place22068``, ``place22065``, ``place22061`` and
 ``place22060`` (``BUFx2`` and ``BUFx3``) drives 32.0, 45.8, 20.9 and 34.4 fF with 84, 147, 144 and 70 ps, and two
 hold buffers (``hold39787``, ``hold30512``, 61 ps) stand before the RAM pin. Which of the round's changes on this
-path and on the gate clones' ``ENA`` nets carry the loss was not read before landing. The final stage was not run on this
-database, so run 10 has no final database, views, sign-off or own checks yet.
+path and on the gate clones' ``ENA`` nets carry the loss was not read before landing.
+
+Final database
+--------------
+
+``make gds`` ran the final stage on ``5_3_eco.odb`` (510 s; its report reads the same -50.73 ps at SS, TNS
+-325.47 ps, and hold -1.78 ps at FF) and streamed ``final.gds``. ``runs/route_run10.png`` shows that GDS with M1 to
+M7 drawn and M8 and M9 left out (``scripts/gds_picture.py``). Views, bumps, IR maps, sign-off and the own checks
+were not run on it before landing.

@@ -6,7 +6,7 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![routed block of run 9 after its second ECO round (final database, not signed off), M1 to M7 only, without M8 and M9: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan](runs/route_run9.png)
+![routed block of run 10 after its ECO (final database, not signed off), M1 to M7 only, without M8 and M9: M2 blue, M3 green, M4 red, M5 purple, M6 orange, M7 cyan](runs/route_run10.png)
 
 The block is **not signed off**. The RTL after the fixes of the descriptor density and design review rows T2 and
 T3 passes its function checks. Run 9 is routed and its final database comes from its second ECO round
@@ -28,8 +28,9 @@ at SS on its extracted wires, at `outq_room` (20 cells deep), with 9 endpoints a
 extracted wires and useful skew at `outq_room`, reached +5.05 ps and hold +5.02 ps with the nets that it changed
 on the placement estimate, and after its route -50.73 ps on 13 endpoints (TNS -325.47 ps) at the descriptor RAM's
 write data and one front FIFO gate's clones, with hold -1.78 ps at FF and no slew miss: the best routed figure so
-far, not yet met. The final stage has not been run on it, so the final database and the figures below remain
-run 9's.
+far, not yet met. The final stage then wrote run 10's final database and GDS (the picture above, flow scripts
+of commit f0c37e3), whose report reads the same -50.73 ps. Views, sign-off, own checks and IR have not yet been
+run on it, so the figures in the table below that name run 9 are those of run 9's final database.
 
 Figures below come from commit eebc2f5 (function checks, `make admission`, `make residue`, synthesis), commit
 40fd519 (mutants), run 9 (`runs/layout_run9.rst`: flow scripts of commit 7adac7e to global and detailed routing,
