@@ -196,9 +196,11 @@ Posted buffers
 --------------
 
 Nothing inside the block can wait for a page buffer, so admission holds ``rx_tready`` low while the block holds
-fewer than ``POST_RESERVE`` buffers. ``POST_RESERVE`` is 86. The queue manager must therefore keep at least 86
-buffers posted for traffic to flow, and more than that for traffic to flow without gaps, since every page that a
-WRITE touches consumes one buffer. The block holds up to 258 buffers, and ``buf_tready`` is low while it holds
+fewer than ``POST_RESERVE`` buffers that no page has taken. ``POST_RESERVE`` is 86. Each connection with a WRITE
+page open keeps one more buffer until that page's ``PAGE`` descriptor. The queue manager must therefore keep 86
+buffers, plus one for each such connection, posted and not yet returned in a ``PAGE`` descriptor (at most
+86 + 128 = 214), or offer a buffer whenever ``buf_tready`` is high. Traffic flows without gaps only with more
+buffers posted, since every page that a WRITE touches consumes one buffer. The block holds up to 258 buffers, and ``buf_tready`` is low while it holds
 that many. A buffer whose address is not 4 KiB aligned or has bits above 51 set is discarded and reported, as
 given in Interface.
 

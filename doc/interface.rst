@@ -30,7 +30,7 @@ Ports
    * - ``rx_tkeep``
      - in
      - 32
-     - Byte enables, a prefix of the lanes on the last beat and all ones on every other beat
+     - Byte enables, a prefix of at least one lane on the last beat and all ones on every other beat
    * - ``rx_tlast``
      - in
      - 1
@@ -195,7 +195,8 @@ compound state as they were.
 
 At the fragment's last beat, a fragment whose DataLength is not 0 must be exactly DataOffset plus DataLength
 bytes long. If it is not, the connection is marked in error with code 4 ``BAD_LENGTH``; its payload up to that
-point may already have been delivered.
+point may already have been delivered, in whole lines of the message, and a message that this fragment ends may
+be walked to its end or aborted.
 
 Marking a connection in error reports one ``ERROR`` descriptor with the code, aborts the message in progress and
 closes its open page buffer, if any, with an aborted ``PAGE`` descriptor after the ``ERROR`` descriptor. The
@@ -279,8 +280,9 @@ the block also reads:
      - FileId (persistent part at 80, volatile part at 88)
 
 For a command with the related flag set that is not the first of its message, SessionId and TreeId are replaced
-by those of the previous command. For a related WRITE whose FileId is all ones, FileId is replaced by that of the
-previous WRITE of the same message, or left all ones if there was none. Other fields, the ProtocolId and the
+by those of the previous command, after its own replacement. For a related WRITE whose FileId is all ones, FileId
+is replaced by that of the previous WRITE of the same message, after its own replacement, or left all ones if
+there was none. Other fields, the ProtocolId and the
 signature are not checked.
 
 Chain errors
@@ -304,8 +306,13 @@ A chain error ends the walk of that message. The ``CMD`` descriptor of the offen
 with its last flag set, followed by the ``ERROR`` descriptor; a message shorter than 64 bytes gives the ``ERROR``
 descriptor alone. Bytes after the last command of a message are ignored, and the 7-byte padding bound applies
 only between a WRITE's data and a next header. A ``BAD_WRITE`` command gives no ``WRITE``
-descriptor and no payload. Chain errors do not mark the connection in error, and its next message is walked as
-usual.
+descriptor and no payload. Where both codes apply to one command, ``BAD_CHAIN`` is reported and no ``WRITE``
+descriptor is given. Chain errors do not mark the connection in error, and its next message is walked as usual.
+
+A command gives its ``CMD`` descriptor once its header has passed the walker up to byte 47. A WRITE that passes
+the chain checks there gives its descriptors once its header has passed up to byte 95, the ``CMD`` descriptor
+with its ``WRITE`` descriptor or ``BAD_WRITE`` error. When a message is aborted, the commands that have not
+reached that byte give no descriptor.
 
 Payload and page buffers
 ------------------------
@@ -333,14 +340,17 @@ discarded buffers wait for their ``ERROR`` descriptor, which can happen only whi
 ``pay_tready`` holds the outputs back, so every discarded buffer is reported.
 
 Admission reserves posted buffers for every page that beats already accepted could open. ``rx_tready`` is
-therefore low while the block holds fewer than ``POST_RESERVE`` buffers (the value is given in the specification).
-The queue manager must keep at least that many buffers posted for traffic to flow, and a WRITE never meets an
-empty buffer queue.
+therefore low while fewer than ``POST_RESERVE`` buffers (the value is given in the specification) are held that
+no page has taken. Each connection with a WRITE page open keeps one more buffer until that page's ``PAGE``
+descriptor. The queue manager must therefore keep ``POST_RESERVE`` buffers, plus one for each such connection,
+posted and not yet returned (at most 86 + 128 = 214), or offer a buffer whenever ``buf_tready`` is high. A WRITE
+never meets an empty buffer queue.
 
 Descriptors
 -----------
 
-Bits 3 to 0 of every descriptor give its kind, and bits 11 to 4 its connection.
+Bits 3 to 0 of every descriptor give its kind, and bits 11 to 4 its connection (255 for ``CONFIG`` descriptors
+and ``BAD_BUFFER`` errors).
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +390,10 @@ Bits 3 to 0 of every descriptor give its kind, and bits 11 to 4 its connection.
      - Bytes written in the page, from 1 to 4096, or 0 in an aborted page
    * -
      - 77
-     - Last page of the WRITE
+     - Last page of the WRITE, 0 in an aborted page
    * -
      - 78
-     - Aborted: the message was aborted before the page was complete
+     - Aborted: the message was aborted before every byte of the page had passed the walker
    * - 4 ``ERROR``
      - 15:12
      - Error code
@@ -392,13 +402,13 @@ Bits 3 to 0 of every descriptor give its kind, and bits 11 to 4 its connection.
      - Opcode of the command answered
    * -
      - 27:20
-     - Connection index or register address of the command
+     - Bits 15 to 8 of the command answered (connection index or register address)
    * -
      - 28
      - Command refused
    * -
      - 63:32
-     - Register value read
+     - Value read by a ``READ_REG`` that is not refused, otherwise 0
 
 Every other bit is 0.
 
@@ -406,15 +416,17 @@ For each command of a message, in order, the block gives a ``CMD`` descriptor, t
 descriptor and then the ``PAGE`` descriptors of its pages in page order. The descriptors of one connection come
 in the order of its messages. The descriptors of different connections interleave in the order in which their
 data passed the walker, which is free as seen at the ports. A configuration response follows every descriptor
-caused by traffic accepted before its packet.
+caused by traffic accepted before its packet, except descriptors that wait for bytes of a partial line of a
+message in progress, which may come after it.
 
 Configuration
 -------------
 
 A packet on connection 255 is a configuration packet. It holds 8-byte commands at packet offsets 0, 8, 16 and
 so on; trailing bytes that do not form a whole command are ignored. The block waits until all traffic accepted
-before the packet has passed the walker, then executes the commands in order, and answers each command but
-``NOP`` with one ``CONFIG`` descriptor. While a configuration beat waits or executes, ``rx_tready`` is low.
+before the packet has passed the walker, except the partial line of a message in progress, which waits for its
+connection's next fragment. ``ENABLE`` and ``DISABLE`` discard that line. The block then executes the commands
+in order, and answers each command but ``NOP`` with one ``CONFIG`` descriptor. While a configuration beat waits or executes, ``rx_tready`` is low.
 Because ``rx_tready`` is registered, one further beat may be transferred after a configuration beat; it is held
 and processed after the commands.
 
@@ -477,7 +489,9 @@ Registers
      - ``ERRORS``
      - read
      - 0
-     - ``ERROR`` descriptors given, saturating at ``0xFFFFFFFF``
+     - ``ERROR`` descriptors queued for ``desc_``, saturating at ``0xFFFFFFFF``. A ``READ_REG`` counts every
+       ``ERROR`` descriptor ahead of its response except ``BAD_BUFFER`` errors queued in the three cycles before
+       the response
    * - 3
      - ``DROPS``
      - read

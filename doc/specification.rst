@@ -824,9 +824,10 @@ Configuration
 that beat's commands are done. It runs the commands one at a time and starts each step only after
 ``rge_reassembly``, ``rge_walker``, ``rge_splitter`` and ``rge_credit`` have reported idle in two consecutive
 cycles and a settle time of six cycles has passed. The units therefore drain everything accepted before the
-packet first, and every credit return is transferred on ``cred_`` before a command acts. This wait closes the
-race in which a queued return of a slot's previous owner credits the connection that ``ENABLE`` gives the slot
-to (see Protocol models).
+packet first, and every credit return is transferred on ``cred_`` before a command acts. The partial line of a
+message in progress is not drained. It waits in the residue cache for its connection's next fragment, and
+``ENABLE`` and ``DISABLE`` discard it. This wait closes the race in which a queued return of a slot's previous
+owner credits the connection that ``ENABLE`` gives the slot to (see Protocol models).
 
 ``ENABLE`` sends an abort of the connection's message to the reassembly pipeline, waits for idle, then writes the
 new state row and drops the connection's residue entry, clears the context slot (the RAM row and any live or
