@@ -337,7 +337,10 @@ buffers in the order in which their data passes the splitter, so which buffer se
 at the ports. The block holds up
 to 258 buffers, and ``buf_tready`` is low while it holds that many. ``buf_tready`` is also low while 252 or more
 discarded buffers wait for their ``ERROR`` descriptor, which can happen only while ``desc_tready`` or
-``pay_tready`` holds the outputs back, so every discarded buffer is reported.
+``pay_tready`` holds the outputs back, or while traffic and discarded buffers together give more than one
+descriptor a cycle. Every discarded buffer is reported. Posts and the refill of the frame prefetch share the
+buffer RAM's one port, and the refill wins, so ``buf_tready`` can also be low for a few cycles after pages have
+taken frames.
 
 Admission reserves posted buffers for every page that beats already accepted could open. ``rx_tready`` is
 therefore low while fewer than ``POST_RESERVE`` buffers (the value is given in the specification) are held that
@@ -501,9 +504,17 @@ Registers
 Throughput
 ----------
 
-With every output ready, the block accepts one beat per cycle as long as no more than ``RESIDUE_ENTRIES``
-connections hold a partial line at a time, every fragment but the last of a message is at least two beats
-long, and fragments of one beat on connections whose context slots share bit 0 are at least two cycles apart.
+With every output ready, the block accepts one beat per cycle as long as all of these hold:
+
+- No more than ``RESIDUE_ENTRIES`` connections hold a partial line at a time.
+- Every fragment but the last of a message is at least two beats long.
+- Fragments of one beat on connections whose context slots share bit 0 are at least two cycles apart.
+- Any n consecutive message lines, in the order in which they pass the walker, give at most n + 4 descriptors,
+  ``ERROR`` descriptors of discarded buffers included, and open at most n + 5 pages.
+
+``desc_`` carries one descriptor a cycle, so traffic that gives more than one descriptor a line on average is
+held back by ``rx_tready``. The buffer RAM has one port for posts and for the frames that pages take, so the
+block opens at most one page in two cycles on average while buffers are posted at the same rate.
 When more connections than ``RESIDUE_ENTRIES`` hold partial lines, each spill of a partial line costs one
 cycle.
 

@@ -135,17 +135,17 @@ high, the memory sweep was over, no configuration packet was held and no configu
      - Buffer that it protects
    * - ``reassembly_room``
      - ``rge_reassembly``
-     - Line FIFO (12 lines)
+     - Line FIFO (15 lines)
    * - ``walker_room``
      - ``rge_walker``
-     - Context write buffer (27 entries) and its evict register
+     - Context write buffer (32 entries) and its evict register
    * - ``splitter_room``
      - ``rge_splitter``
      - None. The splitter hands every descriptor on in its record's cycle, so the room is high from the end of
        reset
    * - ``outq_room``
      - ``rge_outq``
-     - Staging buffer (256 lines) and its run table (128 runs), descriptor front FIFO (104) and queue (128)
+     - Staging buffer (256 lines) and its run table (128 runs), descriptor front FIFO (116) and queue (128)
    * - ``credit_room``
      - ``rge_credit``
      - Credit return queue (16 entries and a two-entry skid)
@@ -163,9 +163,12 @@ A beat can give at most two lines. The last fragment of a message emits its tail
 last beat can give a whole line and the tail, and a spill can leave beside a beat of one line. The line FIFO
 drains one line in every cycle, so only a beat that pushes two lines raises its fill. Its room is therefore high
 while the fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is
-below 12. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
+below 15. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
 room register first reads low, which the count of S1 to S4 made a cycle earlier does not include. The compare is
-strict because that count can grow by one in the cycle before a low room takes effect.
+strict because that count can grow by one in the cycle before a low room takes effect. The closing beat of a
+message can push two lines, and its connection has paid for that with an earlier beat that pushed none. With
+``RESIDUE_ENTRIES`` (4) connections closing in a row the fill reaches 5 while every output is ready, and the
+room lets it reach 6.
 
 Because every fragment carries its 24-byte SMB Direct header, a message never gives more lines than it has
 beats, and the line FIFO drains on header beats. Spills are the exception. Each spill line takes one pop slot
@@ -179,7 +182,7 @@ more from them than they regain in the cycle in which it passes. Their reserves 
 that leave the line FIFO. Let cycle t be the last cycle in which such a room is computed high. The room reads low
 from cycle t + 2, the three late beats enter S1 up to cycle t + 5, the last of them leaves S5 in cycle t + 9,
 and a spill that it causes is pushed in cycle t + 10. No line is pushed after that. A line that leaves the FIFO
-from cycle t on therefore leaves in one of these 11 cycles, one a cycle at most, or is among the at most 12 lines
+from cycle t on therefore leaves in one of these 11 cycles, one a cycle at most, or is among the at most 15 lines
 that the FIFO still holds after cycle t + 10. This holds however many lines a beat gives.
 
 .. list-table::
@@ -191,9 +194,9 @@ that the FIFO still holds after cycle t + 10. This holds however many lines a be
    * - One a cycle from t to t + 10, ``SLACK_BEATS`` + ``REASSEMBLY_DEPTH`` + 3
      - 11
    * - Still in the line FIFO, ``LINE_FIFO_DEPTH``
-     - 12
+     - 15
    * - Total, ``ADMITTED_LINES``
-     - 23
+     - 26
 
 ``SLACK_BEATS`` (3) is the number of late beats of the rule above. ``LINE_FIFO_DEPTH`` in ``rge_pkg`` must equal
 the depth of the line FIFO in ``rge_reassembly``.
@@ -213,7 +216,7 @@ from the depths in ``rge_pkg``:
      - Lines
    * - Beats in S1 to S5 and three late beats, two lines each, 2 x (``REASSEMBLY_DEPTH`` + 3)
      - 16
-   * - Line FIFO, bounded by 16 (it holds 12)
+   * - Line FIFO, bounded by 16 (it holds 15)
      - 16
    * - Walker, ``WALKER_DEPTH``
      - 5
@@ -364,7 +367,7 @@ port.
 Line FIFO
 ~~~~~~~~~
 
-The line FIFO holds 12 lines in flops, takes up to two lines a cycle and gives one. It pops whenever it holds a
+The line FIFO holds 15 lines in flops, takes up to two lines a cycle and gives one. It pops whenever it holds a
 line. The walker never stalls.
 
 Each line carries the connection, its slot, the line number (message byte ``n`` is in lane ``n mod 32`` of line
@@ -428,14 +431,14 @@ therefore never reads a stale context. Consecutive lines of one slot skip the re
 
 The live context leaves through the evict register when another slot loads. The context macros are single-port, so
 a read and a write of one macro in the same cycle collide. Reads win, because the walker never stalls, and an
-evicted context that cannot be written at once waits in a write buffer of 27 entries. The buffer drains one entry a
+evicted context that cannot be written at once waits in a write buffer of 32 entries. The buffer drains one entry a
 cycle into a macro that no read needs, picked a cycle ahead. The pick is registered one-hot, once for each 32 bits
 of the context, so that a select bit of the 256-bit mux that feeds the drain and the prepare stage drives 32 gates,
 not the whole width. Synthesis is kept from merging the eight copies. An older entry of the same slot is dropped
 when a newer one enters. ``walker_room`` is high while the buffer entries, the evict register, the slot changes in
-the lookup and prepare stages and the slot change of the incoming line add up to at most 4. Each of the
-``ADMITTED_LINES`` (23) lines that can still leave the line FIFO after that can be a slot change whose eviction has
-to wait (see Admission), so the buffer has 4 + 23 = 27 entries. The reserve does not rely on one line a beat. Spill
+the lookup and prepare stages and the slot change of the incoming line add up to at most 6. Each of the
+``ADMITTED_LINES`` (26) lines that can still leave the line FIFO after that can be a slot change whose eviction has
+to wait (see Admission), so the buffer has 6 + 26 = 32 entries. The reserve does not rely on one line a beat. Spill
 lines and lines that waited in the FIFO reach the walker one a cycle, and when they change between slots on one
 context macro, every one of them adds an entry.
 
@@ -670,15 +673,17 @@ without which synthesis merges equal registers.
 Descriptor queue
 ~~~~~~~~~~~~~~~~
 
-Descriptors enter a 104-entry flop FIFO that takes four a cycle, and then wait in a queue of 128 entries in
+Descriptors enter a 116-entry flop FIFO that takes four a cycle, and then wait in a queue of 128 entries in
 ``u_desc_ram_0`` (bits 63 to 0) and ``u_desc_ram_1`` (bits 127 to 64). The two macros together take one
 descriptor a cycle, so the FIFO writes one a cycle to the queue while the queue is not full. The FIFO is written
 in four banks by position, one write each, and its head is read through a registered one-hot select with one copy
-for every 64 bits, because a 104:1 select by index does not fit in the cycle in front of the macros. A ``PAGE``
+for every 64 bits, because a 116:1 select by index does not fit in the cycle in front of the macros. A ``PAGE``
 descriptor is stamped on entry with the number of host lines staged so far, its own cycle's lines included, in
 bits 127 to 104, which are zero in every ``PAGE`` descriptor. It waits at the head of the queue until ``pay_``
 has taken every line up to that stamp, and the stamp is cleared as it leaves. The host therefore never sees a
-descriptor ahead of its data. A skid of four entries feeds ``desc_``. Configuration responses enter the same FIFO
+descriptor ahead of its data. A skid of eight entries feeds ``desc_``. A queue read gets its entry back five
+cycles later, after the held entry, ``desc_tvalid`` and the registered copy of ``desc_tready``, so the skid keeps
+one descriptor a cycle with three entries to spare. Configuration responses enter the same FIFO
 while the splitter is idle, and a discarded posted buffer adds an ``ERROR`` descriptor with code 8 at the next
 free input slot.
 
@@ -710,11 +715,11 @@ The room is high while all of these hold:
      - 2 x 42 + 2 = 86 runs
      - 128 runs
    * - Front FIFO
-     - 102 descriptors, at most 2 held
-     - 104 entries
+     - 111 descriptors, at most 5 held
+     - 116 entries
    * - Front FIFO and queue together
-     - 4 x 34 + 4 + 2 = 142 descriptors
-     - 232 entries
+     - 4 x 37 + 4 + 2 = 154 descriptors
+     - 244 entries
 
 The two added in the line and run reserves cover the lines of the cycle in which the room register is still
 high. ``outq_room`` therefore falls once more than 170 lines or more than 42 runs wait to be read. The run table
@@ -723,7 +728,7 @@ room falls, and at most 128 are staged.
 
 The descriptor reserves are counted in cycles, because a record's descriptors arrive in its own cycle. Let cycle
 t be the last cycle in which ``outq_room`` is computed high. The last line that leaves the line FIFO does so by
-cycle t + 22 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles later.
+cycle t + 25 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -732,25 +737,28 @@ cycle t + 22 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles
    * - Cycles from t on in which descriptors can arrive
      - Cycles
    * - Lines that leave the line FIFO from cycle t on, ``ADMITTED_LINES``
-     - 23
+     - 26
    * - Walker input register, ``WALKER_DEPTH`` and ``SPLITTER_DEPTH``
      - 11
    * - Total
-     - 34
+     - 37
 
 At most four descriptors arrive in a cycle, and the FIFO writes one to the queue in every cycle in which the
-queue has room, so the FIFO grows by at most three a cycle and ``FRONT_RESERVE`` is 3 x 34 = 102. Cycle t is
-among the 34, and its descriptors are already counted in the fill that the room compares, which leaves one
-cycle of margin. The FIFO holds 2 + 102 = 104 entries, a multiple of four, so the banks stay apart at the wrap.
-At most 4 x 34 = 136 descriptors arrive from cycle t on, and the reserve of the FIFO and the queue together adds
+queue has room, so the FIFO grows by at most three a cycle and ``FRONT_RESERVE`` is 3 x 37 = 111. Cycle t is
+among the 37, and its descriptors are already counted in the fill that the room compares, which leaves one
+cycle of margin. The FIFO holds 5 + 111 = 116 entries, a multiple of four, so the banks stay apart at the wrap.
+The FIFO writes its first descriptor to the queue in the cycle after they arrive, so the room stays high while
+the records of any n consecutive cycles bring at most n + 4 descriptors. Five held descriptors let a record of
+four follow one of two, or records of two come in four cycles in a row, without a stall.
+At most 4 x 37 = 148 descriptors arrive from cycle t on, and the reserve of the FIFO and the queue together adds
 four configuration responses and two ``BAD_BUFFER`` errors that can enter while the room register is still high.
-With 90 descriptors or fewer held, the queue cannot fill within the 34 cycles, so the FIFO keeps writing one a
+With 90 descriptors or fewer held, the queue cannot fill within the 37 cycles, so the FIFO keeps writing one a
 cycle. The count of four a record is the largest that the records allow, and it does not rest on the traffic.
 
 The other place for these descriptors is a queue in the splitter behind a two-a-cycle link. An 8-entry queue whose
 room left six entries for the records in flight lost two descriptors on five four-descriptor lines in a row
-(the density stream under Verification). Counted as above, such a queue would need 2 + 2 x 31 = 64 entries, and the front FIFO behind it 2 + 34 + 64 / 2 = 68,
-because that queue drains two a cycle into it. That is 132 entries against 104 here. A yosys synthesis of the
+(the density stream under Verification). Counted as above, such a queue would need 2 + 2 x 34 = 70 entries, and the front FIFO behind it 2 + 37 + 70 / 2 = 74,
+because that queue drains two a cycle into it. That is 144 entries against 116 here. A yosys synthesis of the
 two units alone (``read_slang`` with the hierarchy kept, ``synth``, ``abc`` on the ASAP7 RVT cells, ``stat``)
 gives these cells, flops included:
 
@@ -791,12 +799,12 @@ win, so that the prefetch refills as fast as possible, and writes take the other
 accepted buffers waiting in flops. ``buf_tready`` is low while 258 buffers would be held, and while 252 or more
 discarded buffers wait for their ``ERROR`` descriptor (see Descriptor queue).
 
-Up to ``PREFETCH`` (35) frames are prefetched into flops for the splitter, which takes them from the first two
-entries. A read is issued in every cycle in which the prefetch and the read in flight hold fewer than 35 frames,
+Up to ``PREFETCH`` (42) frames are prefetched into flops for the splitter, which takes them from the first two
+entries. A read is issued in every cycle in which the prefetch and the read in flight hold fewer than 42 frames,
 and a frame reaches the prefetch two cycles after its read. The prefetch keeps up with one page opening in every
 cycle. A line that opens two pages takes one frame more than the RAM returns, so a run of such lines drains it,
 and ``post_room`` is high only while the prefetch also holds ``PREFETCH_RESERVE`` frames. The count includes the
-read in flight and a read issued in the cycle, and is compared before the take of the cycle against 33, 34 or 35
+read in flight and a read issued in the cycle, and is compared before the take of the cycle against 36, 37 or 38
 for a take of 0, 1 or 2, as for ``POST_RESERVE``.
 
 .. list-table::
@@ -806,16 +814,17 @@ for a take of 0, 1 or 2, as for ``POST_RESERVE``.
    * - Lines that can still take frames after cycle t
      - Lines
    * - Lines that leave the line FIFO from cycle t on, ``ADMITTED_LINES`` (see Admission)
-     - 23
+     - 26
    * - Walker input register, ``WALKER_DEPTH`` stages, splitter rotate and page stages
      - 8
    * - Total
-     - 31
+     - 34
 
-Each of the 31 lines can take two frames, and they reach the carry stage one a cycle from cycle t + 1 on. A read
-issued from cycle t + 1 on reaches the prefetch two cycles later, so the RAM adds only 29 frames before the last of
-these takes, and the prefetch must hold 2 x 31 - 29 = 33 frames in cycle t after its take. The two frames above the
-reserve let a full prefetch serve a line that opens two pages without a stall.
+Each of the 34 lines can take two frames, and they reach the carry stage one a cycle from cycle t + 1 on. A read
+issued from cycle t + 1 on reaches the prefetch two cycles later, so the RAM adds only 32 frames before the last of
+these takes, and the prefetch must hold 2 x 34 - 32 = 36 frames in cycle t after its take. The six frames above
+the reserve let a full prefetch serve five lines in a row that each open two pages without a stall. The room
+stays high while the lines of any n consecutive cycles open at most n + 5 pages.
 
 Configuration
 -------------
@@ -1049,35 +1058,35 @@ reach the enable logic.
      - 1
      - Port register
    * - ``rge_reassembly``
-     - 25
+     - 28
      - Command copy, S2, beat bounds, S3 with its base row and remainder compares, header context with the
-       credit return, S4, S5 with the message position, each of the 5 residue entries, each of the 12 line FIFO
+       credit return, S4, S5 with the message position, each of the 5 residue entries, each of the 15 line FIFO
        entries, line register
    * - ``rge_credit``
      - 50
      - Each of the 16 queue entries (31 bits), spare and output entries of the skid, and the pending counters
        in 32 groups of four (20 bits)
    * - ``rge_walker``
-     - 35
+     - 40
      - Lookup, prepare, update and finish stages, walk record, stashed context, evict register, live context,
-       each of the 27 write buffer entries
+       each of the 32 write buffer entries
    * - ``rge_splitter``
      - 12
      - Input register, page stage, page row, carry stage, each of the two host line registers, each of the 5
        carry cache entries, descriptor outputs
    * - ``rge_postq``
-     - 39
-     - Port register, each of the 3 frames that wait for the RAM, each of the 35 prefetch entries
+     - 46
+     - Port register, each of the 3 frames that wait for the RAM, each of the 42 prefetch entries
    * - ``rge_config``
      - 5
      - Captured commands, response fields, ``SCRATCH`` on its write, ``ERRORS`` and ``DROPS`` in a cycle in
        which they count
    * - ``rge_outq``
-     - 281
+     - 297
      - Each of the 128 run table entries, the line flags in 32 groups of eight lines (24 flops), tail of the
        newest line, reader position with the macro select copies and the read count, frame of a run's first
        line, waiting line, deferred staging line, each of the 5 spare entries of the ``pay_`` skid, ``pay_`` output register, each
-       of the 104 descriptor front FIFO entries, the head select copies of the front FIFO, each of the 4 entries of the ``desc_`` skid, ``desc_`` output
+       of the 116 descriptor front FIFO entries, the head select copies of the front FIFO, each of the 8 entries of the ``desc_`` skid, ``desc_`` output
        register
 
 A register array whose entries have gates of their own is declared packed. Yosys infers a memory from an
@@ -1446,36 +1455,37 @@ Size
 
 ``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 4 by
 default, and values from 4 to 12 are accepted. The residue cache and the carry cache each have
-``RESIDUE_ENTRIES`` + 1 entries, and the carry cache takes its size from the same parameter. The line FIFO (12
+``RESIDUE_ENTRIES`` + 1 entries, and the carry cache takes its size from the same parameter. The line FIFO (15
 lines) and ``POST_RESERVE`` (86) do not depend on it. Of the accepted values, 4 comes nearest to the planned
 50,000 logic cells.
 
 The size check counts logic cells at flow synthesis, buffers and ties left out, and allows 1.5 times the
-planned 110,000, so 165,000. Synthesis of the RTL after the fixes of the descriptor density, the staging drain
-and the bad-buffer limit (run 7, ``make synth``) gives the figures below. The frozen RTL of commit 5d28c7d gave
-145,854 logic cells and 43,570 flops in the same flow.
+planned 110,000, so 165,000. Synthesis of the RTL after the rate fixes of the ``desc_`` skid, the line FIFO, the
+descriptor front FIFO, the walker's write buffer and the frame prefetch (run 11, ``make synth``) gives the figures
+below. Run 7's RTL, before those fixes, gave 151,401 logic cells and 51,282 flops in the same flow, and the frozen
+RTL of commit 5d28c7d 145,854 and 43,570.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25
 
    * - Flow synthesis, flat
-     - Run 7
+     - Run 11
    * - Logic cells
-     - 151,401
+     - 163,803
    * - Flops
-     - 51,282
+     - 56,029
    * - Clock gates
-     - 448
+     - 479
    * - Buffers
-     - 13,746
-   * - SLVT cells, of all 165,162 cells
-     - 15,371 (9.3%)
+     - 14,769
+   * - SLVT cells, of all 178,574 cells
+     - 17,099 (9.6%)
    * - SRAM macros
      - 13
 
 The flat netlist carries no unit, so ``scripts/size_by_unit.tcl`` maps the same RTL with the same libraries and
-steps with each unit kept whole. Its cells add up to 2.8% more than the flat count, because nothing is shared or
+steps with each unit kept whole. Its cells add up to 2.4% more than the flat count, because nothing is shared or
 removed across unit ports.
 
 .. list-table::
@@ -1495,25 +1505,25 @@ removed across unit ports.
      - 1,243
      - 50
    * - ``rge_reassembly``
-     - 29,492
-     - 7,853
-     - 25
+     - 33,297
+     - 8,894
+     - 28
    * - ``rge_walker``
-     - 29,034
-     - 11,075
-     - 35
+     - 31,720
+     - 12,440
+     - 40
    * - ``rge_splitter``
      - 16,999
      - 4,919
      - 12
    * - ``rge_outq``
-     - 63,682
-     - 24,097
-     - 281
+     - 68,122
+     - 26,173
+     - 297
    * - ``rge_postq``
-     - 6,671
-     - 1,623
-     - 39
+     - 7,799
+     - 1,903
+     - 46
    * - ``rge_config``
      - 1,417
      - 444
@@ -1523,9 +1533,9 @@ removed across unit ports.
      - 2
      - 0
    * - Total
-     - 155,653
-     - 51,572
-     - 448
+     - 167,712
+     - 56,334
+     - 479
 
 Most flops sit in a few arrays. ``scripts/flops_by_array.py`` groups the flat netlist's flops by register name.
 
@@ -1535,20 +1545,20 @@ Most flops sit in a few arrays. ``scripts/flops_by_array.py`` groups the flat ne
 
    * - Array
      - Flops
-   * - Descriptor front FIFO (104 entries)
-     - 13,223
-   * - Walker context write buffer (27 entries)
-     - 7,155
+   * - Descriptor front FIFO (116 entries)
+     - 14,747
+   * - Walker context write buffer (32 entries)
+     - 8,480
    * - Staging run table (128 runs)
      - 6,166
-   * - Line FIFO (12 lines)
-     - 4,140
-   * - Splitter pipeline, host lines and descriptors
+   * - Line FIFO (15 lines)
+     - 5,175
+   * - Splitter pipeline
      - 3,598
    * - Walker pipeline and live context
-     - 3,332
+     - 3,372
    * - Reassembly pipeline
-     - 1,971
+     - 1,974
    * - Carry cache
      - 1,740
    * - Staging spare lines
@@ -1556,19 +1566,19 @@ Most flops sit in a few arrays. ``scripts/flops_by_array.py`` groups the flat ne
    * - Residue cache
      - 1,680
    * - Frame prefetch
-     - 1,320
-   * - Credit counters and return queue
+     - 1,600
+   * - Credit counters and queue
      - 1,216
+   * - Descriptor skid
+     - 1,034
    * - Output skids and port registers
      - 870
-   * - Staging read-out and queue control
-     - 855
    * - Staging line metadata
      - 768
    * - Configuration
      - 704
-   * - Staging held lines
-     - 519
+   * - Staging read-out and queue control
+     - 615
    * - Staging write defer register
      - 265
    * - Posted buffer FIFO control
@@ -1576,11 +1586,11 @@ Most flops sit in a few arrays. ``scripts/flops_by_array.py`` groups the flat ne
    * - Ingress, rooms and top-level control
      - 102
    * - Total
-     - 51,282
+     - 56,029
 
 The block is three times the 50,000 cells that the requirements estimated, because the line-wide FIFOs, the
 caches, the run table, the skids, the write buffer and the descriptor front FIFO are built from flops. Four
-descriptors can arrive in every cycle of the 34 in which a record can still reach ``rge_outq`` after its room is
+descriptors can arrive in every cycle of the 37 in which a record can still reach ``rge_outq`` after its room is
 last computed high, and the descriptor RAMs take one a cycle, so the front FIFO alone holds a quarter of the
 flops (see Descriptor queue).
 
@@ -1614,8 +1624,9 @@ from its own reset, with every output ready and the run's seed, so that each sce
 when it runs alone. A run passes when its last line is ``BENCH PASS``. Every scenario prints the number of
 cycles in which ``rx_tready`` was low while a beat was offered.
 
-Sign-off allows at most twelve runs. The bench has these: ``workload``, ``power_virus``, ``short_fragments``,
-``staging_full``, ``descriptor_density``, ``post_prefetch+descriptor_triples``, ``walker_buffer_reserve``,
+Sign-off allows at most twelve runs. The bench has these: ``workload``, ``power_virus``,
+``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts``, ``staging_full``,
+``descriptor_density``, ``post_prefetch+descriptor_triples``, ``walker_buffer_reserve``,
 ``spill+context``, ``backpressure+post_empty``, ``credits+errors+config``, ``chains+reset`` and ``random``
 at seed 1.
 
@@ -1640,6 +1651,26 @@ at seed 1.
        at ``+period_ns``. Interface, section Throughput, requires one beat a cycle for this stream, and the run
        fails below 268 Gb/s, 99% of that rate as for ``workload``. No payload rate is specified beyond it, so
        the payload figure is printed and not checked.
+   * - ``bad_buffer_rate``
+     - With no receive traffic, a discarded buffer (address bits 11 to 0 not 0) is offered in every cycle for
+       2,000 buffers. ``desc_`` must carry one ``BAD_BUFFER`` error a cycle, and the run fails if ``buf_tready``
+       is low in any cycle with a buffer offered. Prints ``FIGURE bad_buffer_rate_held_cycles``.
+   * - ``error_rate``
+     - Connections 0 and 1 on slots 0 and 1 alternate one-beat fragments back to back for 3,000 cycles, each a
+       whole 8-byte message (DataOffset 24) that gives one ``BAD_CHAIN`` error, so one descriptor a beat.
+   * - ``descriptor_bursts``
+     - ``RESIDUE_ENTRIES`` connections take turns for 3,000 cycles with messages of one eight-beat fragment. Each
+       holds a WRITE with DataOffset 112, Length 2 and page offset 0xFFF, followed by 100 bytes, so that line 2
+       gives ``CMD`` and ``WRITE`` and line 3 closes two pages.
+   * - ``page_bursts``
+     - Connections 50 and 51 on slots 0 and 1 send WRITEs of 100 bytes with DataOffset 120 at page offset 0xFFC,
+       so that message line 3 opens two pages. The fragments are cut so that line 3 of one connection leaves in
+       the beat before that of the other, which gives two lines in a row that each open two pages, for 3,000
+       cycles.
+
+       In ``error_rate``, ``descriptor_bursts`` and ``page_bursts`` every connection is enabled with 255 credits,
+       258 buffers are posted first, and a beat is offered in every cycle. The run fails if ``rx_tready`` is low
+       in any cycle with a beat offered, and prints that count as ``FIGURE <scenario>_held_cycles``.
    * - ``staging_full``
      - ``pay_tready`` is held low from reset while four connections offer WRITEs of 16,000 bytes in fragments of
        1,000 bytes, until ``rx_tready`` has been low for 100 cycles with a beat offered. The host lines of the

@@ -35,10 +35,14 @@ module rge_outq
 
   localparam int STAGE_LINES = 256;
   localparam int RUN_ENTRIES = 128;
-  localparam int FRONT_ROOM = 2;
+  // the front fifo drains one descriptor a cycle, so room holds while any n consecutive cycles
+  // bring at most n + 4
+  localparam int FRONT_ROOM = 5;
   localparam int QUEUE_DEPTH = 128;
   localparam int PAY_CREDITS = 5;
-  localparam int HELD_DEPTH = 4;
+  // a queue read gets its credit back five cycles later, after the held entry, desc_tvalid and the
+  // registered desc_ready, so more than five entries are needed for one descriptor a cycle
+  localparam int HELD_DEPTH = 8;
   localparam int COUNT_W = 24;
   localparam int BEAT_W = 1 + 47 + 32 + 256;
   localparam int GROUP_W = 32;
@@ -887,9 +891,9 @@ module rge_outq
   logic [6:0]   queue_write_row;
   logic [6:0]   queue_read_row;
   logic [127:0] queue_read_data;
-  logic [2:0]   desc_queued;
+  logic [3:0]   desc_queued;
 
-  assign desc_read = queue_fill != '0 && desc_queued < 3'(HELD_DEPTH);
+  assign desc_read = queue_fill != '0 && desc_queued < 4'(HELD_DEPTH);
   assign queue_fill_next = queue_fill + 8'(front_pop) - 8'(desc_read);
 
   rge_ram_2p #(
@@ -934,17 +938,17 @@ module rge_outq
   // a page descriptor at the head waits until pay_ has taken every line staged up to its stamp.
   // stamps trail the count by far less than 2^23 lines, so the sign of the difference decides.
   logic [127:0]       held [HELD_DEPTH];
-  logic [1:0]         held_head;
-  logic [1:0]         held_tail;
-  logic [2:0]         held_count;
+  logic [2:0]         held_head;
+  logic [2:0]         held_tail;
+  logic [3:0]         held_count;
   logic               desc_arrive;
   logic               desc_offered;
   logic               desc_shown;
   logic               desc_ready;
   logic               desc_popped;
   logic               desc_sent;
-  logic [1:0]         held_head_now;
-  logic [2:0]         held_count_now;
+  logic [2:0]         held_head_now;
+  logic [3:0]         held_count_now;
   logic [127:0]       head_desc;
   logic [COUNT_W-1:0] behind;
   logic               is_page;
@@ -953,8 +957,8 @@ module rge_outq
 
   assign desc_popped = desc_offered && (!desc_shown || desc_ready);
   assign desc_sent = desc_shown && desc_ready;
-  assign held_head_now = held_head + 2'(desc_popped);
-  assign held_count_now = held_count - 3'(desc_popped);
+  assign held_head_now = held_head + 3'(desc_popped);
+  assign held_count_now = held_count - 4'(desc_popped);
   assign head_desc = held[held_head_now];
   assign is_page = head_desc[3:0] == KIND_PAGE;
   assign behind = transferred - head_desc[127:104];
@@ -967,7 +971,7 @@ module rge_outq
 
     rge_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((desc_arrive && held_tail == 2'(e)) || rst),
+      .enable     ((desc_arrive && held_tail == 3'(e)) || rst),
       .test_enable(test_enable),
       .gated_clk  (held_clk)
     );
@@ -992,12 +996,12 @@ module rge_outq
     end else begin
       desc_arrive <= desc_read;
       held_head <= held_head_now;
-      held_tail <= held_tail + 2'(desc_arrive);
-      held_count <= held_count_now + 3'(desc_arrive);
+      held_tail <= held_tail + 3'(desc_arrive);
+      held_count <= held_count_now + 4'(desc_arrive);
       desc_offered <= desc_candidate_valid;
       desc_shown <= desc_tvalid;
       desc_ready <= desc_tready;
-      desc_queued <= desc_queued + 3'(desc_read) - 3'(desc_sent);
+      desc_queued <= desc_queued + 4'(desc_read) - 4'(desc_sent);
     end
   end
 

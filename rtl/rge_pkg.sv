@@ -109,7 +109,9 @@ package rge_pkg;
 
   // admission slack and the line fifo of rge_reassembly
   localparam int SLACK_BEATS = 3;
-  localparam int LINE_FIFO_DEPTH = 12;
+  // the closing beats of RESIDUE_ENTRIES connections in a row can each push two lines, which leaves
+  // up to five lines at the default of four, and room lets the fill reach six
+  localparam int LINE_FIFO_DEPTH = 15;
 
   // lines that leave the line fifo from the last cycle in which a room is computed high: one a
   // cycle until the spill line of the last admitted beat is pushed, then what the fifo still holds

@@ -30,8 +30,9 @@ module rge_postq
   // two more cover the first two cycles, before a new read lands
   localparam int PREFETCH_RESERVE = ADMITTED_LINES + WALKER_DEPTH + 3 + 2;
 
-  // two frames above the reserve let a full prefetch serve a line that opens two pages without a stall
-  localparam int PREFETCH = PREFETCH_RESERVE + 2;
+  // six frames above the reserve let a full prefetch serve five consecutive lines that each open
+  // two pages without a stall
+  localparam int PREFETCH = PREFETCH_RESERVE + 6;
   localparam int FILL_W = $clog2(PREFETCH + 1);
 
   logic        port_offered;

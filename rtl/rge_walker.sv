@@ -22,9 +22,9 @@ module rge_walker
 
   // write buffer sizing
   // every line that leaves the line fifo after room was last computed high can be a slot change
-  // whose eviction has to wait, and four entries are left for the traffic that room lets through
+  // whose eviction has to wait, and six entries are left for the traffic that room lets through
   localparam int RESERVED_SWITCHES = ADMITTED_LINES;
-  localparam int BUFFER_ENTRIES = RESERVED_SWITCHES + 4;
+  localparam int BUFFER_ENTRIES = RESERVED_SWITCHES + 6;
 
   // copies of the buffer pick, one for each 32 bits of the selected context
   localparam int PICK_GROUPS = 8;
@@ -126,24 +126,28 @@ module rge_walker
   endfunction
 
   // at most `limit` of the flags are set, summed as a tree
-  function automatic logic at_most(input logic [31:0] flags, input logic [5:0] limit);
-    logic [15:0][1:0] pairs;
-    logic [7:0][2:0]  quads;
-    logic [3:0][3:0]  octets;
-    logic [1:0][4:0]  halves;
-    for (int k = 0; k < 16; k++) begin
+  function automatic logic at_most(input logic [63:0] flags, input logic [6:0] limit);
+    logic [31:0][1:0] pairs;
+    logic [15:0][2:0] quads;
+    logic [7:0][3:0]  octets;
+    logic [3:0][4:0]  sixteens;
+    logic [1:0][5:0]  halves;
+    for (int k = 0; k < 32; k++) begin
       pairs[k] = 2'(flags[2*k]) + 2'(flags[2*k + 1]);
     end
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 16; k++) begin
       quads[k] = 3'(pairs[2*k]) + 3'(pairs[2*k + 1]);
     end
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       octets[k] = 4'(quads[2*k]) + 4'(quads[2*k + 1]);
     end
-    for (int k = 0; k < 2; k++) begin
-      halves[k] = 5'(octets[2*k]) + 5'(octets[2*k + 1]);
+    for (int k = 0; k < 4; k++) begin
+      sixteens[k] = 5'(octets[2*k]) + 5'(octets[2*k + 1]);
     end
-    at_most = 6'(halves[0]) + 6'(halves[1]) <= limit;
+    for (int k = 0; k < 2; k++) begin
+      halves[k] = 6'(sixteens[2*k]) + 6'(sixteens[2*k + 1]);
+    end
+    at_most = 7'(halves[0]) + 7'(halves[1]) <= limit;
   endfunction
 
   function automatic logic [4:0] lane_of(input logic [31:0] lanes);
@@ -873,7 +877,7 @@ module rge_walker
   // from a registered select. An entry found by a lookup is picked for the next cycle. Otherwise another
   // entry is picked, one whose macro the next line will not read first, and the current pick is kept
   // only when nothing else is waiting.
-  // a generate loop, because 256 times 27 iterations of a procedural loop exceed the unroll limit
+  // a generate loop, because 256 times 32 iterations of a procedural loop exceed the unroll limit
   // of read_slang
   for (genvar b = 0; b < 256; b++) begin : g_pick
     logic [BUFFER_ENTRIES-1:0] column;
@@ -978,13 +982,13 @@ module rge_walker
   );
 
   // admission
-  logic [31:0]                 occupied;
+  logic [63:0]                 occupied;
   logic                        room_next;
 
   // the incoming line arrives late, so it only selects between two counts
-  assign occupied = 32'({buffer_valid, evict_valid, lookup_valid && lookup_load, prepare_valid && prepare_load});
-  assign room_next = input_switch ? at_most(occupied, 6'(BUFFER_ENTRIES - RESERVED_SWITCHES - 1))
-                                  : at_most(occupied, 6'(BUFFER_ENTRIES - RESERVED_SWITCHES));
+  assign occupied = 64'({buffer_valid, evict_valid, lookup_valid && lookup_load, prepare_valid && prepare_load});
+  assign room_next = input_switch ? at_most(occupied, 7'(BUFFER_ENTRIES - RESERVED_SWITCHES - 1))
+                                  : at_most(occupied, 7'(BUFFER_ENTRIES - RESERVED_SWITCHES));
 
   assign idle = !lookup_valid && !prepare_valid && !update_valid && !finish_valid && !walk_valid
                 && !evict_valid && buffer_valid == '0;

@@ -13,7 +13,7 @@ ARRAYS = [
     ("staging spare lines", [r"u_outq\.g_spare\..*", r"u_outq\.spare_.*"]),
     ("staging line metadata", [r"u_outq\.g_meta\..*"]),
     ("staging write defer register", [r"u_outq\.defer_.*"]),
-    ("staging held lines", [r"u_outq\.g_held\..*", r"u_outq\.held_.*"]),
+    ("descriptor skid", [r"u_outq\.g_held\..*", r"u_outq\.held_.*"]),
     ("line FIFO", [r"u_reassembly\.g_store\..*"]),
     ("residue cache", [r"u_reassembly\.entry.*", r"u_reassembly\.older"]),
     ("carry cache", [r"u_splitter\.entry.*"]),

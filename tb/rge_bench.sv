@@ -93,6 +93,7 @@ module rge_bench #(
   longint  measured_beats;
   longint  measured_payload_bytes;
   longint  held_cycles;
+  longint  buf_held_cycles;
   longint  connection_beats[256];
   bit      pay_waiting;
   bit      desc_waiting;
@@ -306,6 +307,8 @@ module rge_bench #(
       rx_stalled = rx_tvalid && !rx_tready ? rx_stalled + 1 : 0;
       if (rx_tvalid && !rx_tready)
         held_cycles++;
+      if (buf_tvalid && !buf_tready)
+        buf_held_cycles++;
       output_quiet = pay_tvalid && pay_tready || desc_tvalid && desc_tready || cred_valid && cred_ready ? 0 :
                      output_quiet + 1;
       if (rx_stalled > 5000)
@@ -491,6 +494,7 @@ module rge_bench #(
     measured_beats = 0;
     measured_payload_bytes = 0;
     held_cycles = 0;
+    buf_held_cycles = 0;
     foreach (connection_beats[c])
       connection_beats[c] = 0;
     shortfall = "";
@@ -569,6 +573,12 @@ module rge_bench #(
       message.write(8, {$urandom_range(4095), 12'hFF8} + $urandom_range(1, 7));
     else
       message.write(8, {$urandom_range(4095), 12'h000} + $urandom_range(4088));
+    return message;
+  endfunction
+
+  function automatic smb_message write_message_at(longint write_length, longint offset, int data_offset);
+    smb_message message = new();
+    message.write(write_length, offset, 0, random_file_id(), data_offset);
     return message;
   endfunction
 
@@ -1824,6 +1834,167 @@ module rge_bench #(
     finish_run();
   endtask
 
+  // Rate streams of Interface, Throughput, each with every output ready and 258 buffers posted.
+  // Each must run at one beat or one descriptor a cycle, and the count of cycles with a ready low
+  // is the figure.
+  localparam int RATE_CYCLES = 3000;
+  localparam int RATE_WINDOW_FROM = 300;
+  localparam int RATE_WINDOW = 2000;
+
+  longint window_descriptors;
+
+  task automatic rate_bring_up(bit [63:0] words[$]);
+    int count = 0;
+    buffer_target = 258;
+    bring_up();
+    configure(words);
+    settle();
+    while (board.held() < 258) begin
+      @(posedge tick);
+      if (++count > 1000) begin
+        fail($sformatf("%0d buffers held 1000 cycles after bring-up, 258 expected", board.held()));
+        return;
+      end
+    end
+    held_cycles = 0;
+  endtask
+
+  task automatic rate_window(int delay = RATE_WINDOW_FROM, int length = RATE_WINDOW);
+    longint first;
+    wait_cycles(delay);
+    first = board.descriptors_seen;
+    measure_from = cycle;
+    measure_to = cycle + length;
+    wait_cycles(length);
+    window_descriptors = board.descriptors_seen - first;
+  endtask
+
+  task automatic rate_verdict(longint stream_cycles);
+    real length = measure_to - measure_from;
+    $display("%s: rx_tready low in %0d of %0d cycles with a beat offered, %.3f beats and %.3f descriptors a cycle",
+             scenario, held_cycles, stream_cycles, measured_beats / length, window_descriptors / length);
+    $display("FIGURE %s_held_cycles %0d", scenario, held_cycles);
+    if (held_cycles != 0)
+      shortfall = $sformatf("rx_tready low in %0d cycles with every output ready", held_cycles);
+  endtask
+
+  // discarded buffers offered in every cycle with no receive traffic
+  task automatic test_bad_buffer_rate();
+    localparam int BUFFERS = 2000;
+    longint start;
+    int count = 0;
+    buffer_auto = 0;
+    bring_up(0);
+    while (buf_tready !== 1'b1) begin
+      @(posedge tick);
+      if (++count > 1000) begin
+        fail("buf_tready never rose after reset");
+        return;
+      end
+    end
+
+    buf_held_cycles = 0;
+    start = cycle;
+    repeat (BUFFERS)
+      buffer_queue.push_back(new_buffer() | 64'($urandom_range(1, 12'hFFF)));
+    fork
+      while (buffer_queue.size() > 0)
+        @(posedge tick);
+      rate_window(100, BUFFERS - 200);
+    join
+    @(posedge tick);
+
+    $display("%s: buf_tready low in %0d of %0d cycles, %.3f BAD_BUFFER descriptors a cycle", scenario,
+             buf_held_cycles, cycle - start, real'(window_descriptors) / (measure_to - measure_from));
+    $display("FIGURE %s_held_cycles %0d", scenario, buf_held_cycles);
+    if (buf_held_cycles != 0)
+      shortfall = $sformatf("buf_tready low in %0d cycles with only discarded buffers offered", buf_held_cycles);
+    finish_run();
+  endtask
+
+  // whole 8-byte messages, one beat each, alternating between slots 0 and 1
+  task automatic test_error_rate();
+    longint start;
+    longint stop_cycle;
+    rate_bring_up('{enable_word(0, 0, 255), enable_word(1, 1, 255)});
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        for (int c = 0; c < 2; c++) begin
+          smb_message message = new();
+          fill(message.bytes, 8);
+          send_whole(c, message);
+        end
+        pace(32);
+      end
+      rate_window();
+    join
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
+  // Each message is one fragment of eight beats whose WRITE data is 2 bytes at page offset 0xFFF, so
+  // line 2 gives CMD and WRITE and line 3 closes two pages.
+  task automatic test_descriptor_bursts();
+    bit [63:0] words[$];
+    longint start;
+    longint stop_cycle;
+    for (int c = 0; c < ENTRIES; c++)
+      words.push_back(enable_word(c, c, 255));
+    rate_bring_up(words);
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        for (int c = 0; c < ENTRIES; c++) begin
+          smb_message message = new();
+          message.write(2, {$urandom_range(4095), 12'hFFF}, 0, random_file_id(), 112);
+          fill(message.bytes, 100);
+          send_whole(c, message);
+        end
+        pace(32);
+      end
+      rate_window();
+    join
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
+  // Two WRITEs at page offset 0xFFC whose line 3 opens two pages, cut so that the line 3 of one
+  // leaves in the beat before that of the other.
+  task automatic test_page_bursts();
+    fragment_source first;
+    fragment_source second;
+    longint start;
+    longint stop_cycle;
+    rate_bring_up('{enable_word(50, 0, 255), enable_word(51, 1, 255)});
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        first = source_for(50, write_message_at(100, {$urandom_range(4095), 12'hFFC}, 120));
+        second = source_for(51, write_message_at(100, {$urandom_range(4095), 12'hFFC}, 120));
+        send(first.next(88));
+        send(second.next(120));
+        send(first.next(40));
+        send(second.next(40));
+        send(first.next(92));
+        send(second.next(60));
+        pace(32);
+      end
+      rate_window();
+    join
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
   // random mix
   task automatic test_random();
     int count = 12;
@@ -2002,6 +2173,10 @@ module rge_bench #(
         "reset": test_reset();
         "random": test_random();
         "context": test_context();
+        "bad_buffer_rate": test_bad_buffer_rate();
+        "error_rate": test_error_rate();
+        "descriptor_bursts": test_descriptor_bursts();
+        "page_bursts": test_page_bursts();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
