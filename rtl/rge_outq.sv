@@ -222,6 +222,7 @@ module rge_outq
   logic [6:0]         run_head;
   logic [7:0]         run_used;
   logic [7:0]         run_used_next;
+  logic [7:0]         run_claimed;
   logic [6:0]         run_index [2];
   logic [47:0]        record_in [2];
   logic [1:0]         record_write;
@@ -260,6 +261,9 @@ module rge_outq
   end
 
   assign run_used_next = run_used + 8'(run_new[0]) + 8'(run_new[1]) - 8'(run_taken);
+
+  // room leaves out the run freed in this cycle, which keeps the metadata read by read_count off its path
+  assign run_claimed = run_used + 8'(run_new[0]) + 8'(run_new[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1036,7 +1040,7 @@ module rge_outq
       room <= 1'b0;
     end else begin
       room <= 32'(staged_next) + LINE_RESERVE <= STAGE_LINES
-              && 32'(run_used_next) + RUN_RESERVE <= RUN_ENTRIES
+              && 32'(run_claimed) + RUN_RESERVE <= RUN_ENTRIES
               && 32'(front_count_next) <= FRONT_ROOM
               && 32'(front_count_next) + 32'(queue_fill_next) + DESC_RESERVE
                  <= QUEUE_DEPTH + FRONT_DEPTH;
