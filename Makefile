@@ -16,7 +16,7 @@ include model/murphi/model.mk
 
 help:
 	@echo "make ci        checks that run on every landing"
-	@echo "make function  sign-off function checks (design, bench, mutants)"
+	@echo "make function  sign-off function checks (design, size, bench, mutants)"
 	@echo "make place     synthesis, floorplan, grid, scan flops and placement"
 	@echo "make early     early sign-off on the placed database"
 	@echo "make model     Murphi models of the reassembly protocol and pipeline"
@@ -27,8 +27,8 @@ help:
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module rge lint/rge.vlt $(RTL) $(MACRO_MODELS) $(CELL_MODELS)
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
+function: $(FLOW_BUILD)/synth.v
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,size,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 early: build/rge/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/rge/3_place.odb --out build/signoff/early -j $(JOBS)

@@ -208,8 +208,8 @@ and the changed specification. The fixes of T2 and T3 are made and their runs pa
        the page (7 bits) with its flags, so interleaved connections take one entry per open page and admission
        counts pages, two a record. Otherwise Specification, section Staging, and Interface must give 42
        waiting lines as the capacity for interleaved traffic.
-     - Bench run ``staging_full`` measures the two-connection stream beside the long one (70 and 199 lines on
-       commit eebc2f5), and Interface, section Staging capacity, states both figures. The table is still keyed
+     - Bench run ``staging_full`` measures the two-connection stream beside the long one (72 and 199 lines on
+       commit 3c70e68), and Interface, section Staging capacity, states both figures. The table is still keyed
        by run, so the 170 lines are not reached with interleaved connections
      - open, stated as a figure
    * - T2
@@ -230,7 +230,7 @@ and the changed specification. The fixes of T2 and T3 are made and their runs pa
        cycle. The staged count and the ``PAGE`` stamp include the waiting line.
      - Admission stream ``drain`` (eight connections, 150-cycle stall, back to two lines staged 142 cycles after
        the stall). Bench run ``backpressure`` extended with the eight-connection stream and a stall of 150
-       cycles, failing while any line is still staged 1,000 cycles after the stall (132 cycles on commit eebc2f5)
+       cycles, failing while any line is still staged 1,000 cycles after the stall (112 cycles on commit 3c70e68)
      - pass
    * - T3
      - moderate

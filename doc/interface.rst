@@ -524,7 +524,7 @@ Staging capacity
 While ``pay_tready`` is low, receive beats are still accepted as long as the payload staging and its run table
 have room, and ``rx_tready`` falls once either is full. The number of host lines held by then depends on how the
 lines of different connections interleave, because each run of consecutive host lines of one page takes one
-entry of the 128-run table. The bench run ``staging_full`` measures two streams on the RTL of commit eebc2f5.
+entry of the 128-run table. The bench run ``staging_full`` measures two streams on the RTL of commit 3c70e68.
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +535,8 @@ entry of the 128-run table. The bench run ``staging_full`` measures two streams 
    * - One connection, WRITE data in long runs
      - 199
    * - Two connections alternating 40-byte WRITE fragments at odd file offsets (every host line starts a run)
-     - 70
+     - 72
 
 Once ``pay_tready`` rises, a read of the staging wins over a write to the same macro, so staged lines drain
 while traffic goes on. In the bench run ``backpressure``, eight connections with fragments of one or two host
-lines and a stall of 150 cycles drained in 132 cycles after the stall ended (commit eebc2f5).
+lines and a stall of 150 cycles drained in 112 cycles after the stall ended (commit 3c70e68).

@@ -1473,15 +1473,15 @@ RTL of commit 5d28c7d 145,854 and 43,570.
    * - Flow synthesis, flat
      - Run 11
    * - Logic cells
-     - 163,803
+     - 164,288
    * - Flops
      - 56,029
    * - Clock gates
      - 479
    * - Buffers
-     - 14,769
-   * - SLVT cells, of all 178,574 cells
-     - 17,099 (9.6%)
+     - 14,670
+   * - SLVT cells, of all 178,960 cells
+     - 16,127 (9.0%)
    * - SRAM macros
      - 13
 
@@ -1831,9 +1831,9 @@ FIFO of ``rge_outq``, and then the bench scenario ``descriptor_density``. All of
 Results
 ~~~~~~~
 
-The figures below are from commit 821e4da, the RTL after the rate fixes between admission and the outputs. The
+The figures below are from commit 3c70e68, the RTL after the rate fixes between admission and the outputs. The
 sign-off function checks ran as ``signoff run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``
-on that commit, and the admission streams and residue sizes with ``make admission`` and ``make residue`` on the
+on that RTL, and the admission streams and residue sizes with ``make admission`` and ``make residue`` on the
 same RTL. Synthesis is run 11's.
 
 .. list-table::
@@ -1859,7 +1859,7 @@ same RTL. Synthesis is run 11's.
      - pass
    * - Staging drain
      - bench ``backpressure``
-     - drained 117 cycles after a 150-cycle stall, at most 1,000 allowed
+     - drained 112 cycles after a 150-cycle stall, at most 1,000 allowed
      - pass
    * - Bad buffers
      - bench ``post_empty``
@@ -1892,10 +1892,10 @@ same RTL. Synthesis is run 11's.
      - pass
    * - Logic cells
      - flow synthesis, run 11, and ``signoff --only size``
-     - 163,803 (56,029 flops, 479 clock gates), at most 165,000
+     - 164,288 (56,029 flops, 479 clock gates), at most 165,000
      - pass
 
-Three mutants survive the mutants run on commit 821e4da. Two are in the walker's write buffer: the clock gate
+Three mutants survive the mutants run on commit 3c70e68. Two are in the walker's write buffer: the clock gate
 of entry 29 with its clock stuck at 0, and the pick of entry 26 for context bit 0 (``g_pick[0].column[26]``)
 stuck at 0. An evicted context takes the lowest free entry, so they act only when 30 or 27 contexts wait at
 once. The lines that reach the walker after admission stops come from about ten beats in flight, and a beat
@@ -1904,7 +1904,7 @@ in the residue cache before or to a connection whose own line came earlier in th
 commit ed60df2 (a 27-entry buffer with the same admission rules for a 12-line FIFO), a search with probes on
 ``buffer_valid`` reached entry 18 at most: the admission test's ``write_buffer`` stream 14, random bursts of
 one-beat fragments over 60 connections 17, and a hill-climbing search over burst sequences (eight seeds, 400 to
-6,000 bursts each) 18. On commit 821e4da the admission stream ``write_buffer`` held 17.
+6,000 bursts each) 18. On commit 3c70e68 the admission stream ``write_buffer`` held 17.
 
 A reading of ``rge_walker``, ``rge_reassembly`` and ``rge_ingress`` bounds the evictions that can wait together
 at 28. In the last cycle in which ``walker_room`` is high, the buffer, the evict register and the slot changes in
