@@ -1486,7 +1486,7 @@ RTL of commit 5d28c7d 145,854 and 43,570.
      - 13
 
 The flat netlist carries no unit, so ``scripts/size_by_unit.tcl`` maps the same RTL with the same libraries and
-steps with each unit kept whole. Its cells add up to 2.4% more than the flat count, because nothing is shared or
+steps with each unit kept whole. Its cells add up to 2.2% more than the flat count, because nothing is shared or
 removed across unit ports.
 
 .. list-table::
@@ -1506,7 +1506,7 @@ removed across unit ports.
      - 1,243
      - 50
    * - ``rge_reassembly``
-     - 33,297
+     - 33,511
      - 8,894
      - 28
    * - ``rge_walker``
@@ -1518,7 +1518,7 @@ removed across unit ports.
      - 4,919
      - 12
    * - ``rge_outq``
-     - 68,122
+     - 68,068
      - 26,173
      - 297
    * - ``rge_postq``
@@ -1534,7 +1534,7 @@ removed across unit ports.
      - 2
      - 0
    * - Total
-     - 167,712
+     - 167,872
      - 56,334
      - 479
 
