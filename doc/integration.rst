@@ -12,7 +12,9 @@ The layout figures in this document come from run 9's final database, which the 
 routed database of the second ECO round (``build/rge/final.odb`` from ``5_4_eco2.odb``). They are read from the
 views and bump files written from that database, from the sign-off run of its layout, deck and timing groups and
 from the own checks run on it, as the run record Run 9 gives in section Final database of the second round.
-Commit 77cfa18 landed these figures. The outline is 313.200 um by 209.520 um.
+Commit 77cfa18 landed these figures. The outline is 313.200 um by 209.520 um. Run 9 laid out the RTL before the
+rate mend of commit 3c70e68, whose deeper queues and skids add 4,747 flops, so its figures are of that
+earlier netlist. Run 11 lays out the frozen RTL (``runs/layout_run11.rst``).
 
 This layout is not signed off. Its sign-off run reads setup -149.08 ps at SS, hold -16.59 ps at FF, 46 pins
 over the slew limit at SS and a static drop of 3.32% on VSS against the specification's 2.4%. Each of these
@@ -212,11 +214,14 @@ in Interface, section Throughput. For the chip they mean:
 
 * ``pay_tready``, ``desc_tready`` and ``cred_ready`` are high, or are low only briefly, so that the staging
   buffer, descriptor queue and credit queue do not fill.
-* The queue manager keeps more than 86 buffers posted.
+* The queue manager keeps more buffers posted and not yet returned than 86 plus one for each connection with a
+  WRITE page open (see Posted buffers).
 * Software assigns the context slots so that connections that send many one-beat fragments alternate in slot
   bit 0, because one-beat fragments of different connections on slots of equal bit 0 run at one per two cycles.
 * No more than ``RESIDUE_ENTRIES`` (4 by default) connections hold a partial line at one time, or each further
   spill costs one cycle.
+* Bursts of descriptors and of page openings stay within the limits of Interface, section Throughput (n + 4
+  descriptors and n + 5 page openings in any n consecutive message lines).
 
 Test mode
 ---------

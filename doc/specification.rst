@@ -1607,12 +1607,14 @@ The block deviates from its requirements or from its own rules in the points bel
    * - Item
      - Deviation
    * - Utilization
-     - The fixes after the RTL freeze add 5,547 logic cells and 7,712 flops, so the synthesized cells, taps and
-       macros fill 59.43% of the fixed core at the start (run 7), against 56%. The outline stays as it was fixed
+     - The fixes after the first freeze and the rate mend bring the synthesized netlist to 164,288 logic cells
+       and 56,029 flops, so the synthesized cells, taps and macros fill 63.31% of the fixed core at the start
+       (run 11), against 56%. The outline stays as it was fixed at the first freeze.
    * - Timing
-     - Not closed. On run 7 the clock tree stage's setup repair read -17.2 ps at SS (estimate), with
-       ``outq_room`` the worst endpoint, and hold at FF failed by 36.4 ps on 3,735 endpoints before repair.
-       The later stages have not run on this RTL (``runs/layout_run7.rst``)
+     - Not closed on the frozen RTL. Run 11's placement repair ended at +0.47 ps at SS with ideal clocks, and
+       its later stages are recorded in ``runs/layout_run11.rst``. The last routed layout, run 10b of the RTL
+       before the rate mend, met setup at SS on its extracted wires (+4.88 ps) and missed hold at FF by 1.76 ps
+       at one scan input (``runs/layout_run10.rst``)
 
 Verification
 ------------
