@@ -355,6 +355,24 @@ Runs
      - 4 after iteration 8 (2 M3 shorts of ``net43022`` to VDD, 2 M3 spacings to VSS as before); no slew, capacitance or fanout miss in the stage's report
      - 81 slew buffers, 2 skew buffers, 228 hold buffers, 151 threshold voltage swaps
      - layout_run10.rst
+   * - Run 11, first placement of commit 821e4da (the rate mend)
+     - placement repair
+     - **-50.08** with ideal clocks at ``outq_room`` alone (``read_count`` through the line metadata select)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 163,803 logic cells at synthesis; utilization not read
+     - layout_run11.rst
+   * - Run 11, commit 3c70e68 (run count fix in ``outq_room``), the committed flow from synthesis
+     - global routing (``5_1_grt.odb``), 6,630 s; detailed routing not started
+     - +0.47 at placement (ideal clocks); -12.03 after the tree's repair; **-29.83** on the global routes after repair (``g_run[97]`` clone ``ENA``)
+     - -256.83 after the tree; -2,811.24 on the global routes
+     - +2.57 after the tree (10,495 hold buffers); -4.29 on the global routes
+     - 0 after 12 extra rounds, 41.3% of resources, 2,859,203 um
+     - not run
+     - 164,288 logic cells at synthesis; 63.31% at the floorplan
+     - layout_run11.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
