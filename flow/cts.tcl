@@ -12,14 +12,17 @@ set tag [vt_tag [lindex $threshold_voltages 0]]
 set clock_buffers [list BUFx4_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag BUFx12_ASAP7_75t_$tag]
 
 # Each clock gate drove up to 717 registers over much of the core. The gates are cloned for groups
-# of at most 16 registers within 32 um (width plus height), each clone at its group's centre, so that
+# of at most 16 registers within 40 um (width plus height), each clone at its group's centre, so that
 # the tree builder hangs every group on a branch of the same depth. A clone drives its registers with
 # no tree below it (flow/clock_leaves.tcl); groups of 32 within 60 um then gave clock slews up to
 # 85 ps at TT, and a group of two registers 137 um apart, let through by the span test, gave 66 ps
 # (runs/layout_run8.rst, section Clock tree trials). Only a single register skips the span test now.
+# A front FIFO entry's registers stand one per bit column across its box, so a clone gets few of them:
+# at 32 um run 11's placement gave 4,196 clones for the front FIFO's 14,732 registers, and 40 um gives
+# 3,151 (8,764 and 7,315 over the block).
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$tag]
 set group_size 16
-set group_span [expr {32 * $dbu}]
+set group_span [expr {40 * $dbu}]
 
 proc split_group {sinks} {
   global group_size group_span

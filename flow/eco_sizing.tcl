@@ -99,39 +99,85 @@ foreach pass {1 2} {
 # outq_room missed by 40.60 ps through 20 cells, most of them SL already, and alone (Specification,
 # section Clock tree, gives the intent and its bound). A buffer goes in only while the capture side
 # misses and the launch side has more than 50 ps, three at most. Slacks are in the libraries' ps.
+# A clock gate clone's enable is checked at the clone's own clock pin, which the tree brings to the
+# latency of the registers less the gate's own delay. On run 11's global routes the run table's clones
+# (u_outq.g_run) missed there by up to 29.83 ps through 24 cells, all SL. Such a clone takes the same
+# buffers while its enable misses, the registers that it clocks launch with more than 50 ps, and their
+# inputs and the enable keep more than 15 ps of hold, since every register behind it moves with it. One
+# buffer took 12 ps of that hold on run 11's placement estimate.
 set skewed_registers {outq_room$_SDFF_PP0_}
 set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[vt_tag [lindex $threshold_voltages 0]]]
-proc pin_slack {pins} {
+proc pin_slack {pins {property slack_max}} {
   set worst 1e30
   foreach pin $pins {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
     }
   }
   return $worst
 }
-set skew_buffers 0
+proc sta_cell {inst} {
+  return [sta::find_instance [$inst getName]]
+}
+proc cell_pins {inst direction {names {}}} {
+  set pins {}
+  foreach pin [get_pins -of_objects [sta_cell $inst] -filter "direction == $direction"] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ne "CLK" && ($names eq {} || $name in $names)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# what each skewed cell captures, launches and must keep hold on
+set skewed {}
 foreach name $skewed_registers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "useful skew: no register $name"
   }
-  set cell [get_cells [string map {\[ \\[ \] \\]} $name]]
-  set inputs {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} {
-      lappend inputs $pin
+  lappend skewed [list $inst [cell_pins $inst input] [cell_pins $inst output] {}]
+}
+set gate_misses {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [cell_pins $inst input ENA]
+    set slack [pin_slack $enable]
+    if {$slack < 0} {
+      lappend gate_misses [list $slack $inst $enable]
     }
   }
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+}
+foreach miss [lsort -real -index 0 $gate_misses] {
+  lassign $miss slack inst enable
+  set launch {}
+  set hold $enable
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set register [$iterm getInst]
+      lappend launch {*}[cell_pins $register output]
+      lappend hold {*}[cell_pins $register input {D SI}]
+    }
+  }
+  lappend skewed [list $inst $enable $launch $hold]
+}
+puts "useful skew candidates: [llength $skewed_registers] registers, [llength $gate_misses] clock gate clones"
+
+set skew_buffers 0
+set skewed_cells 0
+foreach entry $skewed {
+  lassign $entry inst inputs outputs holds
+  set name [$inst getName]
   set clock_pin [$inst findITerm CLK]
   for {set count 0} {$count < 3} {incr count} {
     set capture [pin_slack $inputs]
     set launch [pin_slack $outputs]
-    puts [format "useful skew: %s, %d buffers, capture slack %.2f ps, launch slack %.2f ps" \
-            $name $count $capture $launch]
-    if {$capture >= 0 || $launch <= 50} {
+    set hold [expr {[llength $holds] ? [pin_slack $holds slack_min] : "none"}]
+    puts [format "useful skew: %s, %d buffers, capture slack %.2f ps, launch slack %.2f ps, hold slack %s" \
+            $name $count $capture $launch $hold]
+    if {$capture >= 0 || $launch <= 50 || ([llength $holds] && $hold <= 15)} {
       break
     }
     set clock_net [$clock_pin getNet]
@@ -147,8 +193,11 @@ foreach name $skewed_registers {
     $buffer setPlacementStatus PLACED
     incr skew_buffers
   }
+  if {$count > 0} {
+    incr skewed_cells
+  }
 }
-puts "useful skew buffers: $skew_buffers"
+puts "useful skew buffers: $skew_buffers on $skewed_cells cells"
 
 repair_timing -hold -hold_margin 5 -setup_margin 25 -verbose
 report_slack "after the repairs (placement estimate for the nets that slew and hold repair made)"

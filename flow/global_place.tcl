@@ -10,9 +10,14 @@ open_database $build/2_3_scan.odb
 # 32 of hold buffers, 43 of repair buffers and 14 of trim buffers on 1,120 um2), and 1,060 of the
 # 2,372 violations that the detailed router left (runs/layout_run8.rst, section Later iterations on the
 # saved wires). The box now reaches x 180 um, east of the descriptor RAMs.
+# Run 11's front FIFO (116 entries) filled the box to 64.7% at the band's cap of 85, and the tree stage took it
+# to 84.5% (3,660 gate clones, 5,215 hold buffers), where the detailed router still had 27,889 violations after
+# its sixth iteration (runs/layout_run11.rst). The box is capped lower than the band, so that it ends near run 9's
+# 60% after placement.
+set front_max_density 78
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 create_blockage -region [list 40.0 120.0 180.0 [expr {[[[ord::get_db_block] getCoreArea] yMax] / double($dbu)}]] \
-  -max_density $band_max_density
+  -max_density $front_max_density
 
 # Timing-driven alone: the routability mode inflated cells without reaching its target, and routed
 # globally with more wire and less slack than the same netlist placed for timing alone.
