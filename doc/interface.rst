@@ -509,6 +509,9 @@ With every output ready, the block accepts one beat per cycle as long as all of 
 - No more than ``RESIDUE_ENTRIES`` connections hold a partial line at a time.
 - Every fragment but the last of a message is at least two beats long.
 - Fragments of one beat on connections whose context slots share bit 0 are at least two cycles apart.
+- Slot changes between context slots that share bit 0 come at most one in two cycles on average, in bursts of
+  at most two, so that any n consecutive cycles hold at most (n + 2) / 2 of them, and none of them comes in the
+  cycle before or after a slot change between slots that differ in bit 0.
 - Any n consecutive message lines, in the order in which they pass the walker, give at most n + 4 descriptors,
   ``ERROR`` descriptors of discarded buffers included, and open at most n + 5 pages.
 
@@ -517,6 +520,14 @@ held back by ``rx_tready``. The buffer RAM has one port for posts and for the fr
 block opens at most one page in two cycles on average while buffers are posted at the same rate.
 When more connections than ``RESIDUE_ENTRIES`` hold partial lines, each spill of a partial line costs one
 cycle.
+
+A slot change is a message line of a connection other than that of the line before it. It reads the context of
+the new slot and writes back that of the old one, each in the context RAM that bit 0 of the slot selects, so
+slot changes between slots that differ in bit 0 can follow each other in every cycle. Slot changes are counted
+in the cycles in which their lines pass the walker. The walker takes one line a cycle in order, a fixed number
+of cycles after the beat that completes it, or later while lines ahead of it wait. Lines wait after a beat that
+ends a message gives two, and slot changes that were apart at ``rx_`` can then pass the walker in consecutive
+cycles.
 
 Staging capacity
 ~~~~~~~~~~~~~~~~

@@ -503,13 +503,89 @@ The plan gave the walker 32 bits of state. That did not suffice, since the field
 Rate limit of the context RAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot change costs a read of the new slot's macro and a write-back to the old slot's macro. Slots alternate
-between ``u_context_ram_0`` and ``u_context_ram_1`` by bit 0, so fragments whose slots alternate in bit 0 read one
-macro while the other is written, and run at one beat per cycle even when every fragment is one beat long. One-beat
-fragments of different connections whose slots share bit 0 need both accesses on one macro in the same cycle. Their
-write-backs collect in the write buffer until ``walker_room`` falls, and they run at one fragment per two cycles.
-This is the limit that Interface states. Fragments of two beats or more give the macro a free cycle and are not
-limited.
+A slot change is a line whose slot differs from that of the line before it. It reads the new slot's context in
+the lookup stage, and two cycles later the old slot's context reaches the evict register. The evicted context is
+written at once unless a slot change in lookup is reading its macro, and otherwise enters the write buffer. A slot
+change in lookup keeps writes off its macro even when its context comes from the buffer. Both macros take their
+write data from one mux, so at most one context is written a cycle, the evict register ahead of the buffer. A
+buffered entry is written two cycles after it enters at the earliest, because the pick is made a cycle ahead
+from the entries already held. The count that ``walker_room`` compares is the number of evictions not yet
+written, including those of the slot changes in lookup, in prepare and on the incoming line, and it may reach 6.
+
+Slots alternate between ``u_context_ram_0`` and ``u_context_ram_1`` by bit 0. A slot change between slots that
+differ in bit 0 reads one macro and writes back into the other. When such changes come in consecutive cycles,
+each evicted context finds its macro free of reads and is written at once. They run at one a cycle, with four
+slot changes in the pipeline and the buffer empty.
+
+A slot change between slots that share bit 0 needs a read and a write of one macro, so such changes can come at
+most one in two cycles on average. At that rate each eviction meets the read of the next change and waits in the
+buffer for a free cycle, and with the pick made a cycle ahead the count holds 4. Every change above the average
+adds one, since its cycle takes a read and gives no write. On traffic whose slots all share bit 0, three changes
+in a row after a long run at the average bring the count to 6, and a fourth brings it to 7, which stalls
+``rx_tready``.
+
+The two kinds interfere. During a run of changes between slots that differ in bit 0 the evict register takes the
+write port in every cycle, and the buffer does not drain until the run ends. A change between slots that share
+bit 0 next to such a run can leave two evictions waiting, its own and the one before it, while four changes are
+in the pipeline. A burst of two changes on one macro followed by one free cycle and such a run brings the count to
+6, and a burst of three to 7. Interface therefore allows bursts of two, at most (n + 2) / 2 changes between slots
+that share bit 0 in any n cycles at the walker, and none of them next to a change between slots that differ in
+bit 0. An exhaustive search over sequences of slot changes, with the stages, the buffer and its pick modelled
+cycle by cycle, found no sequence under these rules that brings the count above 6. The search assumes that no
+slot returns while its eviction waits, and random streams in which slots return within a few cycles stayed at 6
+as well.
+
+Directed streams on the RTL of commit 3c70e68 with every output ready, 3,000 cycles each, give the figures
+below. Each line passes the walker in the cycle of its beat, from fragments of two beats and whole messages of
+one. In the patterns, S is a change between slots that share bit 0, x a change between slots that differ in
+bit 0, and a dot a cycle without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stream at the walker
+     - Largest count
+     - ``rx_tready`` low
+   * - ``S.``, ``S..`` and ``S...`` repeated
+     - 4, 2 and 1
+     - 0
+   * - k times S, then k dots, for k = 2 to 6
+     - k
+     - 0
+   * - Seven times S, then seven dots
+     - 7
+     - 291
+   * - ``S.S.SSS.S`` and a pause, repeated
+     - 6
+     - 0
+   * - ``S.S.SSSS.S`` and a pause, repeated
+     - 7
+     - 135
+   * - ``.S.S.S.SS`` repeated (five changes in nine cycles)
+     - 7
+     - 456
+   * - ``x`` in every cycle
+     - 4
+     - 0
+   * - Bench ``context_slot_rate`` (``.x``, ``.S`` seven times, ``S.x``, ``xxxx``)
+     - 6
+     - 0
+   * - ``.S`` four times, ``SS.``, ``xxxxxx`` (a burst of three before a run)
+     - 7
+     - 244
+   * - ``.Sxxx.xSxxxx.S`` and a pause (a change that shares bit 0 inside a run)
+     - 7
+     - 115
+   * - Random streams within the Interface rules, twelve seeds, four of them with slots that return
+     - 6
+     - 0
+   * - Random streams with bursts of three, eight seeds
+     - 7
+     - 12 to 31
+   * - Random streams on even slots only with bursts of three, four seeds
+     - 5 to 6
+     - 0
 
 Splitter
 --------
@@ -1205,8 +1281,9 @@ One tree is built from the output of ``rge_clock_mux`` (``flow/cts.tcl``) and br
 pin to one latency. Before the tree is built, every register and SRAM is put one cell below what will be a leaf
 of the tree:
 
-* Every clock gate is cloned for groups of at most 32 registers within 60 um (width plus height), and each clone
-  (``ICGx4``) is placed at the centre of its group.
+* Every clock gate is cloned for groups of at most 16 registers within 40 um (width plus height), and each clone
+  (``ICGx4``) is placed at the centre of its group. A front FIFO entry's registers stand one per bit column
+  across the FIFO's area, so its clones hold few registers each (3.4 on average on run 11, within 32 um).
 * The ungated registers are split into groups by the same rule, each behind a ``BUFx4`` at its centre
   (``clkgroup_<n>``).
 * The clock pins of each SRAM are driven by a ``BUFx12`` of their own at the pins (``clkmacro_<n>``).
@@ -1278,6 +1355,14 @@ while its input misses setup and the paths that it launches keep more than 50 ps
 therefore arrives up to three buffer delays after the tree's, outside the 46 ps spread above, which is judged on
 the tree before repair. The register's hold is repaired by the ECO with the rest. Run 10b's ECO put in two,
 about 15 ps each at SS, and the launched paths kept 62.61 ps (``runs/layout_run10.rst``, section Run 10b).
+
+A clock gate clone's enable is checked at the clone's own clock pin, which arrives ahead of the registers
+behind it by the clone's delay. On run 11's global routes the enables of the run table's clones (``g_run``) missed
+setup by up to 29.83 ps through 24 cells, all SL. The ECO gives such a clone the same buffers at its clock pin,
+one at a time, while its enable misses setup, the registers behind it launch paths with more than 50 ps, and their
+data and scan inputs and the enable itself keep more than 15 ps of hold, three at most. One buffer took 12 ps of
+that hold on run 11's placement estimate. The registers behind the clone move with it, so within a group the
+clocks stay together.
 
 Clock buffers are kept out of the box that holds the middle half of the residue cache entries (29.2 to 53.5 um by
 58.3 to 95.6 um on run 6's placement), where rotator A and the residue cache meet. While the tree is built, the
@@ -1409,7 +1494,9 @@ The floorplan check holds every macro legal and every channel at its width.
 
 Both rotators, the residue cache and the carry cache lie in the middle band between the macro rows, where
 congestion and peak current meet. Cell density there is capped by partial placement blockages, and clock buffers
-are spread outside it.
+are spread outside it. The front FIFO's area north of the band (x 40 to 180 um, y 120 um to the top) is capped
+for global placement at 78% of the placement density, below the band's 85%, because the clock tree adds about 20
+points there with its gate clones and hold buffers.
 
 Power
 -----
@@ -1628,7 +1715,8 @@ when it runs alone. A run passes when its last line is ``BENCH PASS``. Every sce
 cycles in which ``rx_tready`` was low while a beat was offered.
 
 Sign-off allows at most twelve runs. The bench has these: ``workload``, ``power_virus``,
-``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts``, ``staging_full``,
+``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts+line_fifo_bursts+walker_buffer_bursts+context_slot_rate``,
+``staging_full``,
 ``descriptor_density``, ``post_prefetch+descriptor_triples``, ``walker_buffer_reserve``,
 ``spill+context``, ``backpressure+post_empty``, ``credits+errors+config``, ``chains+reset`` and ``random``
 at seed 1.
@@ -1670,10 +1758,39 @@ at seed 1.
        so that message line 3 opens two pages. The fragments are cut so that line 3 of one connection leaves in
        the beat before that of the other, which gives two lines in a row that each open two pages, for 3,000
        cycles.
+   * - ``line_fifo_bursts``
+     - Connections 30 to 33 on slots 30 to 33 send 68-byte messages of random bytes, each cut into fragments
+       of 40, 20 and 8 bytes, for 3,000 cycles. Each fragment size is sent by all four connections in turn, so
+       the four one-beat last fragments come in a row. Each of them completes a partial line and ends its
+       message with a 4-byte line, so four beats push eight lines into the line FIFO (see Admission). Each
+       message gives a ``CMD`` descriptor and a ``BAD_CHAIN`` error on its last line. On commit 1cc5052, with a
+       line FIFO of 12, ``reassembly_room`` fell and ``rx_tready`` was low in 396 cycles.
+   * - ``walker_buffer_bursts``
+     - Connections 60 to 111 are on the even slots 0 to 102, so every context lies in ``u_context_ram_0``.
+       Connections 60 to 63 send long commands, first 31 bytes and then fragments of whole lines, so that each
+       keeps 31 bytes of a partial line and a 32-byte fragment completes a line in its first beat. A burst is
+       three such fragments, each followed by a whole 8-byte message of the next of connections 64 to 111
+       (one ``BAD_CHAIN`` error), which gives two slot changes on one context macro in three cycles. Four
+       64-byte fragments follow, in which the write buffer drains. Each burst leaves up to four contexts in the
+       write buffer, and the count that ``walker_room`` compares reaches 5 with a slot change coming in, which
+       is the most it allows (see Live context and read-ahead). The bursts run for 3,000 cycles. With four
+       entries above the reserved switches, as on commit 1cc5052, ``rx_tready`` was low in 564 cycles, and
+       with five in 3.
+   * - ``context_slot_rate``
+     - Connections 20 to 35 and 40 to 55 send long commands in 32-byte fragments, two beats that give one line in
+       the second, and connections 100 to 115 and 140 to 155 send whole 8-byte messages of one beat. Connections 20
+       to 35 and 100 to 115 lie on even slots, the others on odd slots. Eight fragments on even slots change slot
+       once in two cycles, and a message of another even slot right after the eighth makes a burst of two, the most
+       that Interface allows. One fragment and four messages follow that alternate between odd and even slots, and
+       the evict register takes the write port in every cycle while the contexts of the burst wait. The count that
+       ``walker_room`` compares reaches 6, the most it allows (see Rate limit of the context RAMs). The stream runs
+       for 3,000 cycles. With one write buffer entry less (five above the reserved switches) ``rx_tready`` was low
+       in 244 cycles, and on commit 1cc5052 in 791.
 
-       In ``error_rate``, ``descriptor_bursts`` and ``page_bursts`` every connection is enabled with 255 credits,
-       258 buffers are posted first, and a beat is offered in every cycle. The run fails if ``rx_tready`` is low
-       in any cycle with a beat offered, and prints that count as ``FIGURE <scenario>_held_cycles``.
+       In ``error_rate``, ``descriptor_bursts``, ``page_bursts``, ``line_fifo_bursts``,
+       ``walker_buffer_bursts`` and ``context_slot_rate`` every connection is enabled with 255 credits, 258
+       buffers are posted first, and a beat is offered in every cycle. The run fails if ``rx_tready`` is low in
+       any cycle with a beat offered, and prints that count as ``FIGURE <scenario>_held_cycles``.
    * - ``staging_full``
      - ``pay_tready`` is held low from reset while four connections offer WRITEs of 16,000 bytes in fragments of
        1,000 bytes, until ``rx_tready`` has been low for 100 cycles with a beat offered. The host lines of the
@@ -1833,10 +1950,11 @@ FIFO of ``rge_outq``, and then the bench scenario ``descriptor_density``. All of
 Results
 ~~~~~~~
 
-The figures below are from commit 3c70e68, the RTL after the rate fixes between admission and the outputs. The
-sign-off function checks ran as ``signoff run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``
-on that RTL, and the admission streams and residue sizes with ``make admission`` and ``make residue`` on the
-same RTL. Synthesis is run 11's.
+The figures below are from the RTL of commit 3c70e68, after the rate fixes between admission and the outputs.
+The sign-off function checks ran as ``signoff run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``
+on that RTL with the bench that adds ``line_fifo_bursts``, ``walker_buffer_bursts`` and ``context_slot_rate``,
+and the admission streams and residue sizes with ``make admission`` and ``make residue`` on the same RTL with
+the bench before them. Synthesis is run 11's.
 
 .. list-table::
    :header-rows: 1
@@ -1872,8 +1990,10 @@ same RTL. Synthesis is run 11's.
      - every descriptor given, in order
      - pass
    * - Rates with every output ready
-     - bench ``bad_buffer_rate``, ``error_rate``, ``descriptor_bursts``, ``page_bursts``
-     - 0 cycles with ``buf_tready`` or ``rx_tready`` low in each; on commit 1cc5052 76, 528, 234 and 144
+     - bench ``bad_buffer_rate``, ``error_rate``, ``descriptor_bursts``, ``page_bursts``,
+       ``line_fifo_bursts``, ``walker_buffer_bursts``, ``context_slot_rate``
+     - 0 cycles with ``buf_tready`` or ``rx_tready`` low in each; on commit 1cc5052 76, 528, 234, 144, 396,
+       564 and 791
      - pass
    * - Admission streams
      - ``make admission``

@@ -1995,6 +1995,170 @@ module rge_bench #(
     finish_run();
   endtask
 
+  // Four connections cut 68-byte messages into fragments of 40, 20 and 8 bytes, and each size is
+  // sent by all four in turn. Each closing beat completes a partial line and pushes the 4-byte tail,
+  // so the four closing beats in a row push eight lines into the line FIFO.
+  task automatic test_line_fifo_bursts();
+    fragment_source sources[4];
+    longint start;
+    longint stop_cycle;
+    rate_bring_up('{enable_word(30, 30, 255), enable_word(31, 31, 255), enable_word(32, 32, 255),
+                    enable_word(33, 33, 255)});
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        foreach (sources[c]) begin
+          smb_message message = new();
+          fill(message.bytes, 68);
+          sources[c] = source_for(30 + c, message);
+        end
+        foreach (sources[c])
+          send(sources[c].next(40));
+        foreach (sources[c])
+          send(sources[c].next(20));
+        foreach (sources[c])
+          send(sources[c].next(8));
+        pace(32);
+      end
+      rate_window();
+    join
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
+  // Connections 60 to 63 keep 31 bytes of a partial line between fragments, so that a fragment of
+  // whole lines completes one line in its first beat and leaves 31 bytes again.
+  fragment_source partial_sources[4];
+
+  task automatic send_partial(int index, int lines);
+    fragment_source source = partial_sources[index];
+    if (!pending(source)) begin
+      smb_message message = new();
+      message.command(random_code(), 31 + 32 * 60 + 33);
+      source = source_for(60 + index, message);
+      partial_sources[index] = source;
+      send(source.next(31));
+    end
+    if (source.left() < 32 * lines + 33)
+      send(source.next(source.left()));
+    else
+      send(source.next(32 * lines));
+  endtask
+
+  // Every connection is on an even slot. A burst is three 32-byte fragments of the partial
+  // connections, each followed by a whole 8-byte message of another connection, which gives two
+  // slot changes on one context macro in three cycles. Four 64-byte fragments follow, in which the
+  // write buffer drains.
+  task automatic test_walker_buffer_bursts();
+    bit [63:0] words[$];
+    int single = 0;
+    int turn = 0;
+    longint start;
+    longint stop_cycle;
+    for (int c = 60; c < 112; c++)
+      words.push_back(enable_word(c, 2 * (c - 60), 255));
+    rate_bring_up(words);
+    foreach (partial_sources[i])
+      partial_sources[i] = null;
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        repeat (3) begin
+          smb_message message = new();
+          send_partial(turn++ % 4, 1);
+          fill(message.bytes, 8);
+          send_whole(64 + single, message);
+          single = (single + 1) % 48;
+        end
+        repeat (4)
+          send_partial(turn++ % 4, 2);
+        pace(32);
+      end
+      rate_window();
+    join
+    foreach (partial_sources[i])
+      if (pending(partial_sources[i]))
+        send(partial_sources[i].next(partial_sources[i].left()));
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
+  // Connections 20 to 35 and 40 to 55 send long commands in 32-byte fragments, two beats that
+  // give one line in the second. Connections 100 to 115 and 140 to 155 send whole 8-byte messages,
+  // one beat each. Connections 20 to 35 and 100 to 115 are on even slots, the others on odd slots.
+  fragment_source line_sources[2][16];
+  int line_turn[2];
+  int single_turn[2];
+
+  task automatic send_line(int parity);
+    int index = line_turn[parity];
+    fragment_source source = line_sources[parity][index];
+    line_turn[parity] = (index + 1) % 16;
+    if (!pending(source)) begin
+      smb_message message = new();
+      message.command(random_code(), 32 * 64);
+      source = source_for(20 + 20 * parity + index, message);
+      line_sources[parity][index] = source;
+    end
+    send(source.next(32));
+  endtask
+
+  task automatic send_single(int parity);
+    smb_message message = new();
+    fill(message.bytes, 8);
+    send_whole(100 + 40 * parity + single_turn[parity], message);
+    single_turn[parity] = (single_turn[parity] + 1) % 16;
+  endtask
+
+  // Eight fragments on even slots change slot once in two cycles, and a message of another even
+  // slot right after the eighth makes a burst of two. One fragment and four messages that alternate
+  // between odd and even slots follow, in which every evicted context is written at once, so the
+  // contexts of the burst wait in the write buffer until the run ends.
+  task automatic test_context_slot_rate();
+    bit [63:0] words[$];
+    longint start;
+    longint stop_cycle;
+    for (int parity = 0; parity < 2; parity++)
+      for (int i = 0; i < 16; i++) begin
+        words.push_back(enable_word(20 + 20 * parity + i, 2 * i + parity, 255));
+        words.push_back(enable_word(100 + 40 * parity + i, 32 + 2 * i + parity, 255));
+      end
+    rate_bring_up(words);
+    foreach (line_sources[parity, i])
+      line_sources[parity][i] = null;
+    line_turn = '{0, 0};
+    single_turn = '{0, 0};
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        repeat (8)
+          send_line(0);
+        send_single(0);
+        send_line(1);
+        repeat (2) begin
+          send_single(0);
+          send_single(1);
+        end
+        pace(32);
+      end
+      rate_window();
+    join
+    foreach (line_sources[parity, i])
+      if (pending(line_sources[parity][i]))
+        send(line_sources[parity][i].next(line_sources[parity][i].left()));
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
   // random mix
   task automatic test_random();
     int count = 12;
@@ -2177,6 +2341,9 @@ module rge_bench #(
         "error_rate": test_error_rate();
         "descriptor_bursts": test_descriptor_bursts();
         "page_bursts": test_page_bursts();
+        "line_fifo_bursts": test_line_fifo_bursts();
+        "walker_buffer_bursts": test_walker_buffer_bursts();
+        "context_slot_rate": test_context_slot_rate();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
