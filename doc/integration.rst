@@ -216,8 +216,9 @@ in Interface, section Throughput. For the chip they mean:
   buffer, descriptor queue and credit queue do not fill.
 * The queue manager keeps more buffers posted and not yet returned than 86 plus one for each connection with a
   WRITE page open (see Posted buffers).
-* Software assigns the context slots so that connections that send many one-beat fragments alternate in slot
-  bit 0, because one-beat fragments of different connections on slots of equal bit 0 run at one per two cycles.
+* Software assigns the context slots so that busy connections alternate in slot bit 0. Every change of
+  connection between slots of equal bit 0 needs a read and a write of one single-port context RAM, so such
+  changes run at one per two cycles on average, in bursts of at most two (Interface, section Throughput).
 * No more than ``RESIDUE_ENTRIES`` (4 by default) connections hold a partial line at one time, or each further
   spill costs one cycle.
 * Bursts of descriptors and of page openings stay within the limits of Interface, section Throughput (n + 4

@@ -149,10 +149,91 @@ The ten worst setup endpoints are all enables of the run table's gate clones in 
 -29.83 to -21.21 ps. ``outq_room``, run 10's one endpoint left at this stage (-40.60 ps), is no longer among
 them. The run table's gate enables decide in the cycle whether a new run takes an entry, from the host lines'
 joins, and the clone's clock arrives ahead of the registers' by its own insertion, which leaves the enable less
-of the cycle. Detailed routing has not been started. The next steps are the detailed route with the machine
-alone, the two ECO rounds (threshold voltage swaps, useful skew at ``outq_room``, hold), the final stage, the
-views and sign-off; whether the ECO's swaps reach the gate enables is the first thing to read on the routed
-database.
+of the cycle. The detailed route (below) was started on this database.
 
-Not run in this session: detailed routing and everything after it, ``make place-report`` and
-``runs/trials/box_area.tcl`` on this placement.
+Detailed routing (stopped)
+--------------------------
+
+``make route`` (``flow/detail_route.tcl`` unchanged, 14 threads, seed 1, alone on the machine) took pin access
+in 9 minutes and then converged far more slowly than run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Run 10
+     - 127,928
+     - 42,091
+     - 39,149
+     - 6,551
+     - 2,626
+     - 1,388
+   * - Run 11
+     - 196,213
+     - 97,404
+     - 99,009
+     - 44,460
+     - 33,307
+     - 27,889
+
+Iterations 0 to 2 took about 20 minutes each, and the router's memory peaked at 46.1 GB of the machine's 47 in
+iteration 1. After iteration 5 the violations lay on every layer from M2 to M7 (M3 6,327, M4 8,564, M2 4,608,
+cut spacing on V3 and V4 2,466), most of them end-of-line keep-outs and shorts. Falling by a fifth an iteration,
+the count would still have stood near a thousand at the bounded schedule's end (iteration 20), where run 10 left
+6, so the stage was stopped in iteration 6, after 1 h 54 min. No routed database of run 11 exists; the log is not kept in the
+repository.
+
+Where the cells stand
+~~~~~~~~~~~~~~~~~~~~~
+
+``runs/trials/box_area.tcl`` on the saved databases gives the cell area in the front FIFO's capped box
+(x 40 to 150 um, y 120 um to the top) and the two boxes beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Run 9, placement
+     - Run 9, tree
+     - Run 11, placement
+     - Run 11, tree
+     - Run 11, global routes
+   * - Front FIFO
+     - 59.8%
+     - 77.0%
+     - 64.7%
+     - 84.5%
+     - 86.7%
+   * - East of it, x 150 to 178 um, y 126 to 166 um
+     - 59.4%
+     - 80.1%
+     - 58.8%
+     - 67.2%
+     - 68.4%
+   * - South of it, x 40 to 153 um, y 50 to 120 um
+     - 64.6%
+     - 69.3%
+     - 69.7%
+     - 75.5%
+     - 76.3%
+
+The front FIFO now has 116 entries (104 before the rate mend). The placer held the box at 64.7% where the cap of
+85 asks for about 60% (0.85 of the 0.70 density), and the tree stage then added 1,908 um2. On the global routes
+the box holds 12,393 registers (4,517 um2), 11,765 logic cells (1,739 um2), 3,660 gate clones (1,121 um2),
+5,215 hold buffers (380 um2) and 1,340 tree buffers (242 um2). A front FIFO entry's gate drives one register
+per bit column across the whole box, so the 32 um span of a clone's group leaves 3.4 registers to a clone
+there. Run 7's box stood at 85.6% on its global routes, and its detailed route did not converge either
+(``layout_run7.rst``). The walker write buffer's area south of the box (x 110 to 180 um, y 0 to 50 um) reached
+83% on the global routes as well.
+
+Run 12 (``layout_run12.rst``) starts again from global placement with the box capped at 78 and the clone span
+raised to 40 um.
+
+Not run on run 11: the ECO rounds and everything after them, ``make place-report``, and the router's violation
+report (it is written only at the stage's end), so the violations were not mapped by place.

@@ -365,14 +365,23 @@ Runs
      - 163,803 logic cells at synthesis; utilization not read
      - layout_run11.rst
    * - Run 11, commit 3c70e68 (run count fix in ``outq_room``), the committed flow from synthesis
-     - global routing (``5_1_grt.odb``), 6,630 s; detailed routing not started
+     - detailed routing stopped in iteration 6 (27,889 violations after iteration 5; run 10: 1,388)
      - +0.47 at placement (ideal clocks); -12.03 after the tree's repair; **-29.83** on the global routes after repair (``g_run[97]`` clone ``ENA``)
      - -256.83 after the tree; -2,811.24 on the global routes
      - +2.57 after the tree (10,495 hold buffers); -4.29 on the global routes
      - 0 after 12 extra rounds, 41.3% of resources, 2,859,203 um
-     - not run
-     - 164,288 logic cells at synthesis; 63.31% at the floorplan
+     - 27,889 after iteration 5 (stopped)
+     - 164,288 logic cells at synthesis; 63.31% at the floorplan; front FIFO box 84.5% after the tree
      - layout_run11.rst
+   * - Run 12, commit 3c70e68's RTL, front FIFO box capped at 78, gate clones within 40 um
+     - global routing (``5_1_grt.odb``), 4,732 s; detailed routing not started
+     - +0.52 at placement (ideal clocks); -19.92 after the tree's repair; **-20.08** on the global routes after repair (``u_frame_gate`` clone ``ENA``)
+     - -1,472.76 after the tree; -242.22 on the global routes
+     - +1.63 after the tree (10,168 hold buffers); -0.33 on the global routes
+     - 0 after 8 extra rounds, 41.24% of resources, 2,853,375 um
+     - not run
+     - front FIFO box 60.7% at placement, 75.3% after the tree
+     - layout_run12.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

@@ -6,25 +6,31 @@ their compound headers, and writes WRITE payload into posted 4 KiB host pages wi
 one flat ASAP7 block clocked at 943 ps (SS, 0.63 V, 100 C) with 13 SRAM macros. The chip has two instances, one
 per network port.
 
-![run 11, placement of commit 3c70e68 before the clock tree (3_place.odb): macros purple, registers green, buffers orange, other logic blue](runs/place_run11.png)
+![run 12, commit 3c70e68 after the clock tree (4_2_cts.odb): macros purple, registers green, buffers orange, other logic blue](runs/cts_run12.png)
 
 The block is **not signed off**. Its RTL changed at commit 3c70e68 (frozen there, see below) to mend rate faults
 between admission and the outputs: with every output ready it now takes one beat a cycle on the streams that
 Interface, section Throughput, allows, where it had fallen to 0.8 descriptors a cycle on `desc_` and dropped
 `rx_tready` on short bursts of descriptors, page openings and closing lines. That RTL passes its function checks
-and synthesizes to 164,288 logic cells, against 165,000 allowed. Its layout, run 11 (`runs/layout_run11.rst`), is
-under way with the committed flow: synthesis, floorplan, grid, scan flops, placement, stitching, the clock tree
-and global routing (no overflow) are done in the working build, and detailed routing, the ECO rounds, the final
-stage, the views and sign-off have not run on it.
+and synthesizes to 164,288 logic cells, against 165,000 allowed.
+
+Its first layout, run 11 (`runs/layout_run11.rst`), did not route: after the clock tree the front FIFO's box held
+84.5% cell area (run 9: 77.0%), and the detailed router still had 27,889 violations after its sixth iteration, so
+it was stopped. Run 12 (`runs/layout_run12.rst`) takes the same netlist from global placement with that box capped
+lower and the clock gate clones grouped within 40 um: the box holds 75.3% after the tree, whose spread and slew
+pass. Its global routes have no overflow and read -20.08 ps at SS after repair (run 11: -29.83 ps), at the enables
+of the frame gate's clones, with hold -0.33 ps. Detailed routing, the two ECO rounds (which now give useful skew
+to clock gate clones whose enable misses setup), the final stage, the views and sign-off have not run on it.
 
 Every layout figure in the table below that names run 10b, 9 or an earlier run is of the RTL before the mend
 (commit 1cc5052, RTL of commit b2776e1), and none of it has been repeated on commit 3c70e68. Run 10b's ECO by
 threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and left one hold endpoint at FF
-(-1.76 ps) and a router short; it shows what the flow reaches, and run 11 is to replace it.
+(-1.76 ps) and a router short; it shows what the flow reaches.
 
-Figures below come from commit 3c70e68 (function checks, `make admission`, `make residue`, synthesis), run 11,
-run 10b (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and
-run 9 (`runs/layout_run9.rst`), unless a row names another source.
+Figures below come from the working tree of this commit (function checks with the bench of this commit on the
+RTL of commit 3c70e68), commit 3c70e68 (`make admission`, `make residue`, synthesis), runs 11 and 12, run 10b
+(`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
+(`runs/layout_run9.rst`), unless a row names another source.
 
 ## RTL freeze
 
@@ -32,8 +38,12 @@ The RTL is frozen again at commit 3c70e68, after the rate mend (the `desc_` skid
 15, a descriptor front FIFO of 116 with a room of 5, a walker write buffer of 32 and a frame prefetch of 42) and
 a run count in `outq_room` that leaves the run freed in the cycle out, which took the line metadata select off
 the room's path. The four streams of the fault report are bench scenarios that fail on the RTL before the mend
-and pass on this one. The line FIFO and write buffer shortfalls were found and checked with directed streams kept
-outside the repository, and the bench has no scenario for them yet. The freezes before were commit b2776e1 and, first, commit 5d28c7d. Later RTL changes need a reason from a
+and pass on this one, and so are the line FIFO and write buffer shortfalls (`line_fifo_bursts`,
+`walker_buffer_bursts`). A sustained stream of slot changes on one context RAM, which met every condition that
+Interface then stated, held `rx_tready` low in 1,000 of 3,121 cycles: the two single-port context RAMs take a
+read and a write for each slot change. Interface, Throughput, now states that limit, Specification, Rate limit of
+the context RAMs, derives it, and `context_slot_rate` holds a stream at it. The freezes before were commit
+b2776e1 and, first, commit 5d28c7d. Later RTL changes need a reason from a
 report, a review or a failing test. The outline stays as it was fixed at the first freeze: **width 313.200 um,
 height 209.520 um, die_area_um2 65,621.7**, core 308.880 x 205.200 um (`scripts/outline.tcl`, Specification,
 Core size). The netlist fills 63.31% of that core at the start, outside the floorplan check's 56% +/- 0.5%,
@@ -43,33 +53,35 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | run 11, not routed: placement repair +0.47 ps with ideal clocks, after the tree's repair -12.03 ps on the placement estimate, on its global routes after repair -29.83 ps (TNS -2,811 ps) at enables of the run table's gate clones, hold -4.29 ps; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | run 11; run 10b, 16e1b7e | open for this RTL |
-| Hold, both modes, SS, TT and FF | closed | not yet on run 11; run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
-| Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | run 11 (tree before repair): spread 36.2 ps at FF, worst slew 43.4 ps at TT; run 9: spread 32.9 ps at FF, 39.2 ps at TT, worst slew 43.2 ps at TT | run 11; run 9, `scripts/clock_report.tcl` | met before repair |
+| Core clock | 943 ps at SS, WNS >= 0 | run 12, not routed: placement repair +0.52 ps with ideal clocks, after the tree's repair -19.92 ps on the placement estimate; on its global routes after repair -20.08 ps (TNS -242 ps) at the frame gate's clone enables, hold -0.33 ps; run 11 (not routed): -29.83 ps on its global routes at enables of the run table's gate clones; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | runs 12 and 11; run 10b, 16e1b7e | open for this RTL |
+| Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (run 12 after the tree's repair +1.63 ps on the placement estimate); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
+| Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | run 12 (tree before repair): spread 35.2 ps at FF, worst slew 47.0 ps at TT; run 11: 36.2 ps and 43.4 ps | run 12, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | 3c70e68, bench | met |
-| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts` and `page_bursts` (on commit 1cc5052: 76, 528, 234 and 144); `make admission` passes every stream | 3c70e68, bench | met |
-| Testbench | every run passes | 12 runs, 16 of 16 items | 3c70e68 | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | 3c70e68 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | 3c70e68 | met |
+| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts` and `context_slot_rate` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `make admission` passes every stream | this commit's bench on 3c70e68 | met |
+| Testbench | every run passes | 12 runs, 16 of 16 items | this commit's bench on 3c70e68 | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | this commit's bench on 3c70e68 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | this commit's bench on 3c70e68 | met |
 | Logic cells at synthesis | at most 165,000 (1.5 times 110,000) | 164,288 (56,029 flops, 479 clock gates) | run 11, 3c70e68, `signoff --only size` | met |
 | Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 72 for two interleaved (row T1, stated); drains 112 cycles after a 150-cycle stall | 3c70e68, bench | met, T1 open as a figure |
 | Utilization | 56% at the start | 63.31% of synthesized cells, taps and macros in the fixed outline | run 11, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
-| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | run 11: 16 chains of 3,501 or 3,502 flops (0.03%), the chain check passes on its stitched placement; run 10b: the chain check and the shift simulation passed on its final netlist (Icarus) | run 11; run 10b | open for this RTL |
+| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | run 12: 16 chains of 3,501 or 3,502 flops (0.03%), the chain check passes on its stitched placement; run 10b: the chain check and the shift simulation passed on its final netlist (Icarus) | run 12; run 10b | open for this RTL |
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | run 9 (an earlier RTL): VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57%, maps in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on a final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | run 10b: setup, hold and latest clock-to-output within 8.41 ps; earliest clock-to-output +33.73 ps at SS, +21.69 at TT, +16.11 at FF (`cred_valid`), which the models do not carry | run 10b, 16e1b7e | open |
-| Routing, DRC, LVS | clean | run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | run 10b, 16e1b7e | open |
+| Routing, DRC, LVS | clean | run 11: detailed routing stopped with 27,889 violations after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | run 11; run 10b, 16e1b7e | open |
 | Power | figure | run 9 (an earlier RTL): 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (estimates) | run 9, aa71855 | figure |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Run 11, the layout of commit 3c70e68: its global routes read -29.83 ps at SS after repair, at the enables of
-  `u_outq`'s run table gate clones (`outq_room` is no longer among the worst), and hold -4.29 ps at one scan
-  input. Detailed routing (with the machine alone), the two ECO rounds, the final stage, the views, sign-off
-  and the own checks come next (`runs/layout_run11.rst`).
+- Run 12, the layout of commit 3c70e68 (`runs/layout_run12.rst`): its global routes read -20.08 ps at SS after
+  repair (the frame gate's and the run table's clone enables, `run_head`), and hold -0.33 ps, on the calibrated
+  estimate. Detailed routing (with the machine alone; run 11's peaked at 46.1 GB of 47), the two ECO rounds, the
+  final stage, the views, sign-off and the own checks come next. The cells that the front FIFO's cap moved out
+  stand along the box's south edge (90% to 97% in 10 um bins at y 110 to 120 um), and the walker write buffer's
+  area holds up to 97%; whether the router converges there is not known yet.
 - Every layout check of this RTL: setup and hold in both modes, routing, DRC and LVS, the clock tree, static
   drop, power, the views and their read-back, the rtl check, and the own checks on the final netlist. The last
   routed layout (run 10b, RTL before the mend) met setup at SS after an ECO by threshold voltage swaps and useful
@@ -84,8 +96,10 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   at most n + 5 pages (Interface, Throughput); denser bursts hold `rx_tready` low. A front FIFO room of 9 would
   take n + 8, but gave 165,196 logic cells, over the limit.
 - Timing models: one clock-to-output arc, so the earliest arrival is not modelled.
-- The bench has no scenario for the line FIFO (four connections closing in a row) or the walker write buffer
-  shortfall; both were found and checked with directed streams outside the repository.
+- Interface, Throughput, promised one beat a cycle on streams of slot changes on one context RAM that the RTL
+  cannot keep (two single-port RAMs, a read and a write for each slot change). The limit is now stated and
+  tested (`context_slot_rate`); streams beyond it hold `rx_tready` low, and a cycle model's search, not a proof
+  on the RTL, backs the bound of 6 waiting evictions under the stated rule.
 
 ## Tools
 
@@ -105,7 +119,7 @@ lock,design,size,bench,coverage,mutants` (the size check on the flow's synthesiz
 simulation at `RESIDUE_ENTRIES` 8 and 12, the four-state reset simulation of the synthesized netlist, and the
 flow through detailed placement with `signoff run --early` on the placed database, the floorplan check, scan
 stitching and the chain check. The flow fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply. Global placement (about 43 minutes in run 11, with its two
+an illegal macro or an unconnected supply. Global placement (about 36 minutes in run 12, with its two
 timing-driven repairs) is most of it, so CI is far from the 20-minute aim. The CI of commit 1cc5052 passed in
 3,711 s. `make admission` (the admission streams and the bench's descriptor density scenario) runs outside CI.
 
@@ -131,7 +145,7 @@ timing-driven repairs) is most of it, so CI is far from the 20-minute aim. The C
 | `make ci` | what CI runs |
 | `make synth`, `floorplan`, `grid`, `scan`, `place` | one flow stage each; a stage is redone when the content of its inputs changes |
 | `make stitch`, `cts`, `global-route`, `route`, `final`, `gds` | the stages after placement; `make layout` runs them all |
-| `make eco` | the ECO on the detailed route with its extracted parasitics: setup by threshold voltage swaps, judged again on the extracted wires after each pass, useful skew at `outq_room`, slew and hold repair, the rerouted nets judged on their global routes, and an incremental route (`build/rge/5_3_eco.odb`) |
+| `make eco` | the ECO on the detailed route with its extracted parasitics: setup by threshold voltage swaps, judged again on the extracted wires after each pass, useful skew at `outq_room` and at clock gate clones whose enable misses setup, slew and hold repair, the rerouted nets judged on their global routes, and an incremental route (`build/rge/5_3_eco.odb`) |
 | `make eco2` | the same round again on the first's routed database (router violation nets, hold) and its route (`build/rge/5_4_eco2.odb`), which the final stage reads |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-chains` | floorplan and chain checks |
