@@ -149,7 +149,7 @@ and the changed specification. The fixes of T2 and T3 are made and their runs pa
    * - S1
      - serious
      - The posted buffers run out during a WRITE. Nothing behind the port can stall, so the payload is lost.
-     - Admission counts posted buffers. ``rx_tready`` is low while fewer than ``POST_RESERVE`` (86) are held.
+     - Admission counts posted buffers. ``rx_tready`` is low while fewer than ``POST_RESERVE`` (86 at the default) are held.
        An eight-frame prefetch, refilled every cycle, keeps frames ready for the splitter.
      - Bench runs ``post_empty`` and ``backpressure``, at seeds 1 to 100
      - pass

@@ -198,13 +198,34 @@ Posted buffers
 --------------
 
 Nothing inside the block can wait for a page buffer, so admission holds ``rx_tready`` low while the block holds
-fewer than ``POST_RESERVE`` buffers that no page has taken. ``POST_RESERVE`` is 86. Each connection with a WRITE
-page open keeps one more buffer until that page's ``PAGE`` descriptor. The queue manager must therefore keep 86
-buffers, plus one for each such connection, posted and not yet returned in a ``PAGE`` descriptor (at most
-86 + 128 = 214), or offer a buffer whenever ``buf_tready`` is high. Traffic flows without gaps only with more
-buffers posted, since every page that a WRITE touches consumes one buffer. The block holds up to 258 buffers, and ``buf_tready`` is low while it holds
-that many. A buffer whose address is not 4 KiB aligned or has bits above 51 set is discarded and reported, as
-given in Interface.
+fewer than ``POST_RESERVE`` buffers that no page has taken. ``POST_RESERVE`` depends on ``RESIDUE_ENTRIES``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``RESIDUE_ENTRIES``
+     - ``POST_RESERVE``
+     - Buffers posted and not returned, at most
+   * - 4 (default)
+     - 86
+     - 214
+   * - 8
+     - 94
+     - 222
+   * - 12
+     - 102
+     - 230
+   * - n
+     - 2 x n + 78
+     - 2 x n + 206
+
+Each connection with a WRITE page open keeps one more buffer until that page's ``PAGE`` descriptor. The queue
+manager must therefore keep ``POST_RESERVE`` buffers, plus one for each such connection, posted and not yet
+returned in a ``PAGE`` descriptor (at most ``POST_RESERVE`` + 128), or offer a buffer whenever ``buf_tready`` is
+high. Traffic flows without gaps only with more buffers posted, since every page that a WRITE touches consumes one
+buffer. The block holds up to 258 buffers, and ``buf_tready`` is low while it holds that many. A buffer whose
+address is not 4 KiB aligned or has bits above 51 set is discarded and reported, as given in Interface.
 
 Throughput
 ----------
@@ -214,8 +235,8 @@ in Interface, section Throughput. For the chip they mean:
 
 * ``pay_tready``, ``desc_tready`` and ``cred_ready`` are high, or are low only briefly, so that the staging
   buffer, descriptor queue and credit queue do not fill.
-* The queue manager keeps more buffers posted and not yet returned than 86 plus one for each connection with a
-  WRITE page open (see Posted buffers).
+* The queue manager keeps more buffers posted and not yet returned than ``POST_RESERVE`` (86 at the default)
+  plus one for each connection with a WRITE page open (see Posted buffers).
 * Software assigns the context slots so that busy connections alternate in slot bit 0. Every change of
   connection between slots of equal bit 0 needs a read and a write of one single-port context RAM, so such
   changes run at one per two cycles on average, in bursts of at most two (Interface, section Throughput).

@@ -342,12 +342,13 @@ descriptor a cycle. Every discarded buffer is reported. Posts and the refill of 
 buffer RAM's one port, and the refill wins, so ``buf_tready`` can also be low for a few cycles after pages have
 taken frames.
 
-Admission reserves posted buffers for every page that beats already accepted could open. ``rx_tready`` is
-therefore low while fewer than ``POST_RESERVE`` buffers (the value is given in the specification) are held that
-no page has taken. Each connection with a WRITE page open keeps one more buffer until that page's ``PAGE``
-descriptor. The queue manager must therefore keep ``POST_RESERVE`` buffers, plus one for each such connection,
-posted and not yet returned (at most 86 + 128 = 214), or offer a buffer whenever ``buf_tready`` is high. A WRITE
-never meets an empty buffer queue.
+Admission reserves posted buffers for every page that beats already accepted could open. ``rx_tready`` is therefore
+low while fewer than ``POST_RESERVE`` buffers are held that no page has taken. ``POST_RESERVE`` is 2 x
+``RESIDUE_ENTRIES`` + 78, which is 86 at the default of 4, 94 at 8 and 102 at 12. Each connection with a WRITE page
+open keeps one more buffer until that page's ``PAGE`` descriptor. The queue manager must therefore keep
+``POST_RESERVE`` buffers, plus one for each such connection, posted and not yet returned (at most ``POST_RESERVE``
++ 128, 214 at the default), or offer a buffer whenever ``buf_tready`` is high. A WRITE never meets an empty buffer
+queue.
 
 Descriptors
 -----------

@@ -138,14 +138,14 @@ high, the memory sweep was over, no configuration packet was held and no configu
      - Line FIFO (15 lines)
    * - ``walker_room``
      - ``rge_walker``
-     - Context write buffer (32 entries) and its evict register
+     - Context write buffer (32 entries at the default) and its evict register
    * - ``splitter_room``
      - ``rge_splitter``
      - None. The splitter hands every descriptor on in its record's cycle, so the room is high from the end of
        reset
    * - ``outq_room``
      - ``rge_outq``
-     - Staging buffer (256 lines) and its run table (128 runs), descriptor front FIFO (116) and queue (128)
+     - Staging buffer (256 lines) and its run table (128 runs), descriptor front FIFO (116 at the default) and queue (128)
    * - ``credit_room``
      - ``rge_credit``
      - Credit return queue (16 entries and a two-entry skid)
@@ -160,15 +160,18 @@ from everything between the port and the buffer plus three beats, at the largest
 can make.
 
 A beat can give at most two lines. The last fragment of a message emits its tail line and caches nothing, so its
-last beat can give a whole line and the tail, and a spill can leave beside a beat of one line. The line FIFO
-drains one line in every cycle, so only a beat that pushes two lines raises its fill. Its room is therefore high
-while the fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is
-below 15. The four late beats are the three of the rule and the beat that enters S1 in the cycle in which the
-room register first reads low, which the count of S1 to S4 made a cycle earlier does not include. The compare is
-strict because that count can grow by one in the cycle before a low room takes effect. The closing beat of a
-message can push two lines, and its connection has paid for that with an earlier beat that pushed none. With
-``RESIDUE_ENTRIES`` (4) connections closing in a row the fill reaches 5 while every output is ready, and the
-room lets it reach 6.
+last beat can give a whole line and the tail, and a spill can leave beside a beat of one line. The line FIFO drains
+one line in every cycle, so only a beat that pushes two lines raises its fill. Its room is therefore high while the
+fill of the next cycle (at least 1), plus one for each record in S1 to S4, plus four late beats, is below
+``LINE_FIFO_DEPTH``. The four late beats are the three of the rule and the beat that enters S1 in the cycle in
+which the room register first reads low, which the count of S1 to S4 made a cycle earlier does not include. The
+compare is strict because that count can grow by one in the cycle before a low room takes effect. The closing beat
+of a message can push two lines, and its connection has paid for that with an earlier beat that pushed none. That
+beat may have come while the FIFO was empty and lowered nothing, and only a connection that holds a partial line
+can close in this way. With ``RESIDUE_ENTRIES`` connections closing in a row the fill therefore reaches
+``RESIDUE_ENTRIES`` + 1 while every output is ready, and the records behind them keep S1 to S4 full. The room lets
+the fill reach ``LINE_FIFO_DEPTH`` - 9, so the FIFO is ``RESIDUE_ENTRIES`` + 11 lines deep, one line above the
+bound (see Size).
 
 Because every fragment carries its 24-byte SMB Direct header, a message never gives more lines than it has
 beats, and the line FIFO drains on header beats. Spills are the exception. Each spill line takes one pop slot
@@ -182,8 +185,8 @@ more from them than they regain in the cycle in which it passes. Their reserves 
 that leave the line FIFO. Let cycle t be the last cycle in which such a room is computed high. The room reads low
 from cycle t + 2, the three late beats enter S1 up to cycle t + 5, the last of them leaves S5 in cycle t + 9,
 and a spill that it causes is pushed in cycle t + 10. No line is pushed after that. A line that leaves the FIFO
-from cycle t on therefore leaves in one of these 11 cycles, one a cycle at most, or is among the at most 15 lines
-that the FIFO still holds after cycle t + 10. This holds however many lines a beat gives.
+from cycle t on therefore leaves in one of these 11 cycles, one a cycle at most, or is among the at most ``LINE_FIFO_DEPTH``
+lines that the FIFO still holds after cycle t + 10. This holds however many lines a beat gives.
 
 .. list-table::
    :header-rows: 1
@@ -194,12 +197,13 @@ that the FIFO still holds after cycle t + 10. This holds however many lines a be
    * - One a cycle from t to t + 10, ``SLACK_BEATS`` + ``REASSEMBLY_DEPTH`` + 3
      - 11
    * - Still in the line FIFO, ``LINE_FIFO_DEPTH``
-     - 15
+     - ``RESIDUE_ENTRIES`` + 11
    * - Total, ``ADMITTED_LINES``
-     - 26
+     - ``RESIDUE_ENTRIES`` + 22 (26 at the default)
 
-``SLACK_BEATS`` (3) is the number of late beats of the rule above. ``LINE_FIFO_DEPTH`` in ``rge_pkg`` must equal
-the depth of the line FIFO in ``rge_reassembly``.
+``SLACK_BEATS`` (3) is the number of late beats of the rule above. The functions ``line_fifo_depth`` and
+``admitted_lines`` of ``rge_pkg`` give ``LINE_FIFO_DEPTH`` and ``ADMITTED_LINES`` from ``RESIDUE_ENTRIES``, and
+every reserve below takes them from there.
 
 Posted buffer reserve
 ~~~~~~~~~~~~~~~~~~~~~
@@ -216,21 +220,22 @@ from the depths in ``rge_pkg``:
      - Lines
    * - Beats in S1 to S5 and three late beats, two lines each, 2 x (``REASSEMBLY_DEPTH`` + 3)
      - 16
-   * - Line FIFO, bounded by 16 (it holds 15)
-     - 16
+   * - Line FIFO, ``LINE_FIFO_DEPTH`` and one line of margin
+     - ``RESIDUE_ENTRIES`` + 12
    * - Walker, ``WALKER_DEPTH``
      - 5
    * - Splitter up to page opening, ``SPLITTER_DEPTH``
      - 5
    * - Total
-     - 42
+     - ``RESIDUE_ENTRIES`` + 38 (42 at the default)
 
-A line holds at most 32 consecutive bytes of one WRITE's data, because the next WRITE's data starts at least
-112 bytes after its header. It can therefore cross at most one page boundary and open at most two pages. The
-reserve is two buffers for each line, plus two for the takes that happen while ``post_room`` is still registered
-high, so ``POST_RESERVE`` = 2 x 42 + 2 = 86. ``rge_postq`` counts the frames in its RAM and its prefetch,
-including a read in flight, before the take of the cycle, and compares the count against 86, 87 or 88 for a take
-of 0, 1 or 2. This keeps ``post_take`` off its critical path.
+A line holds at most 32 consecutive bytes of one WRITE's data, because the next WRITE's data starts at least 112
+bytes after its header. It can therefore cross at most one page boundary and open at most two pages. The reserve is
+two buffers for each line, plus two for the takes that happen while ``post_room`` is still registered high, so
+``POST_RESERVE`` = 2 x (``RESIDUE_ENTRIES`` + 38) + 2, which is 86 at the default (see Size for the other values).
+``rge_postq`` counts the frames in its RAM and its prefetch, including a read in flight, before the take of the
+cycle, and compares the count against ``POST_RESERVE``, ``POST_RESERVE`` + 1 or ``POST_RESERVE`` + 2 for a take of
+0, 1 or 2. This keeps ``post_take`` off its critical path.
 
 The reserve bounds the total number of buffers held. The rate at which the prefetch is refilled is covered by a
 second reserve, given under Posted buffers.
@@ -367,8 +372,8 @@ port.
 Line FIFO
 ~~~~~~~~~
 
-The line FIFO holds 15 lines in flops, takes up to two lines a cycle and gives one. It pops whenever it holds a
-line. The walker never stalls.
+The line FIFO holds ``LINE_FIFO_DEPTH`` lines in flops (15 at the default), takes up to two lines a cycle and gives
+one. It pops whenever it holds a line. The walker never stalls.
 
 Each line carries the connection, its slot, the line number (message byte ``n`` is in lane ``n mod 32`` of line
 ``n / 32``), the message length, first and last flags, the lane mask, the data, and an abort flag with an error
@@ -431,16 +436,16 @@ therefore never reads a stale context. Consecutive lines of one slot skip the re
 
 The live context leaves through the evict register when another slot loads. The context macros are single-port, so
 a read and a write of one macro in the same cycle collide. Reads win, because the walker never stalls, and an
-evicted context that cannot be written at once waits in a write buffer of 32 entries. The buffer drains one entry a
-cycle into a macro that no read needs, picked a cycle ahead. The pick is registered one-hot, once for each 32 bits
-of the context, so that a select bit of the 256-bit mux that feeds the drain and the prepare stage drives 32 gates,
-not the whole width. Synthesis is kept from merging the eight copies. An older entry of the same slot is dropped
-when a newer one enters. ``walker_room`` is high while the buffer entries, the evict register, the slot changes in
-the lookup and prepare stages and the slot change of the incoming line add up to at most 6. Each of the
-``ADMITTED_LINES`` (26) lines that can still leave the line FIFO after that can be a slot change whose eviction has
-to wait (see Admission), so the buffer has 6 + 26 = 32 entries. The reserve does not rely on one line a beat. Spill
-lines and lines that waited in the FIFO reach the walker one a cycle, and when they change between slots on one
-context macro, every one of them adds an entry.
+evicted context that cannot be written at once waits in a write buffer. The buffer drains one entry a cycle into a
+macro that no read needs, picked a cycle ahead. The pick is registered one-hot, once for each 32 bits of the
+context, so that a select bit of the 256-bit mux that feeds the drain and the prepare stage drives 32 gates, not
+the whole width. Synthesis is kept from merging the eight copies. An older entry of the same slot is dropped when a
+newer one enters. ``walker_room`` is high while the buffer entries, the evict register, the slot changes in the
+lookup and prepare stages and the slot change of the incoming line add up to at most 6. Each of the
+``ADMITTED_LINES`` lines that can still leave the line FIFO after that can be a slot change whose eviction has to
+wait (see Admission), so the buffer has ``ADMITTED_LINES`` + 6 entries, 32 at the default. The reserve does not
+rely on one line a beat. Spill lines and lines that waited in the FIFO reach the walker one a cycle, and when they
+change between slots on one context macro, every one of them adds an entry.
 
 Context row
 ~~~~~~~~~~~
@@ -772,11 +777,12 @@ cycles t - 1 to t + 2 are not yet in its count, so four more can arrive. ``buf_t
 252 or more errors wait, and no error is lost. The count grows only while ``outq_room`` is low, as it is when
 ``desc_tready`` or ``pay_tready`` has been held low.
 
-``outq_room`` reserves room for the 42 records that can still arrive after it falls, counted as for
-``POST_RESERVE``. Each record hands over at most two host lines, and each of those lines can start a run. A
-staging line is free once it has been read, and a run table entry once the first line of its run has been read.
-The run count that the room compares leaves out a run whose first line is read in the same cycle, so that the
-line metadata that ``read_count`` selects stays off the room's path. The room is high while all of these hold:
+``outq_room`` reserves room for the ``RESIDUE_ENTRIES`` + 38 records (42 at the default) that can still arrive
+after it falls, counted as for ``POST_RESERVE``. Each record hands over at most two host lines, and each of those
+lines can start a run. A staging line is free once it has been read, and a run table entry once the first line of
+its run has been read. The run count that the room compares leaves out a run whose first line is read in the same
+cycle, so that the line metadata that ``read_count`` selects stays off the room's path. The room is high while all
+of these hold:
 
 .. list-table::
    :header-rows: 1
@@ -798,14 +804,15 @@ line metadata that ``read_count`` selects stays off the room's path. The room is
      - 4 x 37 + 4 + 2 = 154 descriptors
      - 244 entries
 
-The two added in the line and run reserves cover the lines of the cycle in which the room register is still
-high. ``outq_room`` therefore falls once more than 170 lines or more than 42 runs wait to be read. The run table
-limits the staging when lines of many pages interleave. With a run on every line, at most 42 lines wait when the
-room falls, and at most 128 are staged.
+The table gives the default. Size gives the reserves and the front FIFO for other values of ``RESIDUE_ENTRIES``,
+and the staging buffer, the run table and the queue keep their sizes. The two added in the line and run reserves
+cover the lines of the cycle in which the room register is still high. At the default ``outq_room`` therefore falls
+once more than 170 lines or more than 42 runs wait to be read. The run table limits the staging when lines of many
+pages interleave. With a run on every line, at most 42 lines wait when the room falls, and at most 128 are staged.
 
-The descriptor reserves are counted in cycles, because a record's descriptors arrive in its own cycle. Let cycle
-t be the last cycle in which ``outq_room`` is computed high. The last line that leaves the line FIFO does so by
-cycle t + 25 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles later.
+The descriptor reserves are counted in cycles, because a record's descriptors arrive in its own cycle. Let cycle t
+be the last cycle in which ``outq_room`` is computed high. The last line that leaves the line FIFO does so by cycle
+t + ``ADMITTED_LINES`` - 1 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -814,23 +821,25 @@ cycle t + 25 (see Lines behind the line FIFO) and reaches ``rge_outq`` 11 cycles
    * - Cycles from t on in which descriptors can arrive
      - Cycles
    * - Lines that leave the line FIFO from cycle t on, ``ADMITTED_LINES``
-     - 26
+     - ``RESIDUE_ENTRIES`` + 22
    * - Walker input register, ``WALKER_DEPTH`` and ``SPLITTER_DEPTH``
      - 11
    * - Total
-     - 37
+     - ``RESIDUE_ENTRIES`` + 33 (37 at the default)
 
-At most four descriptors arrive in a cycle, and the FIFO writes one to the queue in every cycle in which the
-queue has room, so the FIFO grows by at most three a cycle and ``FRONT_RESERVE`` is 3 x 37 = 111. Cycle t is
-among the 37, and its descriptors are already counted in the fill that the room compares, which leaves one
-cycle of margin. The FIFO holds 5 + 111 = 116 entries, a multiple of four, so the banks stay apart at the wrap.
-The FIFO writes its first descriptor to the queue in the cycle after they arrive, so the room stays high while
-the records of any n consecutive cycles bring at most n + 4 descriptors. Five held descriptors let a record of
-four follow one of two, or records of two come in four cycles in a row, without a stall.
-At most 4 x 37 = 148 descriptors arrive from cycle t on, and the reserve of the FIFO and the queue together adds
-four configuration responses and two ``BAD_BUFFER`` errors that can enter while the room register is still high.
-With 90 descriptors or fewer held, the queue cannot fill within the 37 cycles, so the FIFO keeps writing one a
-cycle. The count of four a record is the largest that the records allow, and it does not rest on the traffic.
+At most four descriptors arrive in a cycle, and the FIFO writes one to the queue in every cycle in which the queue
+has room, so the FIFO grows by at most three a cycle and ``FRONT_RESERVE`` is 3 x 37 = 111 at the default. Cycle t
+is among those cycles, and its descriptors are already counted in the fill that the room compares, which leaves one
+cycle of margin. The FIFO holds 5 + ``FRONT_RESERVE`` entries, rounded up to a multiple of four so that the banks
+stay apart at the wrap, 116 at the default. The FIFO writes its first descriptor to the queue in the cycle after
+they arrive, so the room stays high while the records of any n consecutive cycles bring at most n + 4 descriptors.
+Five held descriptors let a record of four follow one of two, or records of two come in four cycles in a row,
+without a stall. At most 4 x 37 = 148 descriptors arrive from cycle t on at the default, and the reserve of the
+FIFO and the queue together adds four configuration responses and two ``BAD_BUFFER`` errors that can enter while
+the room register is still high. With 90 descriptors or fewer held, the queue cannot fill within the 37 cycles, so
+the FIFO keeps writing one a cycle. If the queue fills, as it can at other sizes, the FIFO stops writing, but the
+reserve of the two together still keeps the FIFO within its depth, because the full queue then holds 128 of them.
+The count of four a record is the largest that the records allow, and it does not rest on the traffic.
 
 The other place for these descriptors is a queue in the splitter behind a two-a-cycle link. An 8-entry queue whose
 room left six entries for the records in flight lost two descriptors on five four-descriptor lines in a row
@@ -876,13 +885,14 @@ win, so that the prefetch refills as fast as possible, and writes take the other
 accepted buffers waiting in flops. ``buf_tready`` is low while 258 buffers would be held, and while 252 or more
 discarded buffers wait for their ``ERROR`` descriptor (see Descriptor queue).
 
-Up to ``PREFETCH`` (42) frames are prefetched into flops for the splitter, which takes them from the first two
-entries. A read is issued in every cycle in which the prefetch and the read in flight hold fewer than 42 frames,
-and a frame reaches the prefetch two cycles after its read. The prefetch keeps up with one page opening in every
-cycle. A line that opens two pages takes one frame more than the RAM returns, so a run of such lines drains it,
-and ``post_room`` is high only while the prefetch also holds ``PREFETCH_RESERVE`` frames. The count includes the
-read in flight and a read issued in the cycle, and is compared before the take of the cycle against 36, 37 or 38
-for a take of 0, 1 or 2, as for ``POST_RESERVE``.
+Up to ``PREFETCH`` frames (``PREFETCH_RESERVE`` + 6, 42 at the default) are prefetched into flops for the splitter,
+which takes them from the first two entries. A read is issued in every cycle in which the prefetch and the read in
+flight hold fewer than ``PREFETCH`` frames, and a frame reaches the prefetch two cycles after its read. The
+prefetch keeps up with one page opening in every cycle. A line that opens two pages takes one frame more than the
+RAM returns, so a run of such lines drains it, and ``post_room`` is high only while the prefetch also holds
+``PREFETCH_RESERVE`` frames. The count includes the read in flight and a read issued in the cycle, and is compared
+before the take of the cycle against ``PREFETCH_RESERVE`` (36 at the default) plus the take, as for
+``POST_RESERVE``.
 
 .. list-table::
    :header-rows: 1
@@ -891,17 +901,18 @@ for a take of 0, 1 or 2, as for ``POST_RESERVE``.
    * - Lines that can still take frames after cycle t
      - Lines
    * - Lines that leave the line FIFO from cycle t on, ``ADMITTED_LINES`` (see Admission)
-     - 26
+     - ``RESIDUE_ENTRIES`` + 22
    * - Walker input register, ``WALKER_DEPTH`` stages, splitter rotate and page stages
      - 8
-   * - Total
-     - 34
+   * - Total, L
+     - ``RESIDUE_ENTRIES`` + 30 (34 at the default)
 
-Each of the 34 lines can take two frames, and they reach the carry stage one a cycle from cycle t + 1 on. A read
-issued from cycle t + 1 on reaches the prefetch two cycles later, so the RAM adds only 32 frames before the last of
-these takes, and the prefetch must hold 2 x 34 - 32 = 36 frames in cycle t after its take. The six frames above
-the reserve let a full prefetch serve five lines in a row that each open two pages without a stall. The room
-stays high while the lines of any n consecutive cycles open at most n + 5 pages.
+Each of the L lines can take two frames, and they reach the carry stage one a cycle from cycle t + 1 on. A read
+issued from cycle t + 1 on reaches the prefetch two cycles later, so the RAM adds only L - 2 frames before the last
+of these takes, and the prefetch must hold ``PREFETCH_RESERVE`` = 2 x L - (L - 2) = L + 2 frames in cycle t after
+its take, 36 at the default. The six frames above the reserve let a full prefetch serve five lines in a row that
+each open two pages without a stall. The room stays high while the lines of any n consecutive cycles open at
+most n + 5 pages.
 
 Configuration
 -------------
@@ -1122,7 +1133,7 @@ synchronous reset can therefore be gated and still see the reset edge. The data 
 whatever their inputs carry during reset, which does no harm because they hold no control state. The test
 enable of every gate is ``scan_en``, which ``rge`` passes to each unit as ``test_enable``. Every gate is open
 during shift, and in the capture cycles of a scan test the gates follow their enables, so that scan patterns
-reach the enable logic.
+reach the enable logic. The table counts the gates of the default configuration.
 
 .. list-table::
    :header-rows: 1
@@ -1543,9 +1554,49 @@ Size
 
 ``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 4 by
 default, and values from 4 to 12 are accepted. The residue cache and the carry cache each have
-``RESIDUE_ENTRIES`` + 1 entries, and the carry cache takes its size from the same parameter. The line FIFO (15
-lines) and ``POST_RESERVE`` (86) do not depend on it. Of the accepted values, 4 comes nearest to the planned
-50,000 logic cells.
+``RESIDUE_ENTRIES`` + 1 entries. Each of them can close a message with two lines in one beat, so the line FIFO
+and every reserve counted in lines behind it grow with the parameter (see Admission). The staging buffer, the
+run table, the descriptor queue and the macros keep their sizes. Of the accepted values, 4 comes nearest to the
+planned 50,000 logic cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``RESIDUE_ENTRIES``
+     - 4 (default)
+     - 8
+     - 12
+   * - Line FIFO, ``LINE_FIFO_DEPTH`` (``RESIDUE_ENTRIES`` + 11)
+     - 15
+     - 19
+     - 23
+   * - ``ADMITTED_LINES`` (``RESIDUE_ENTRIES`` + 22)
+     - 26
+     - 30
+     - 34
+   * - ``POST_RESERVE``, and the line and run reserves of ``rge_outq`` (2 x ``RESIDUE_ENTRIES`` + 78)
+     - 86
+     - 94
+     - 102
+   * - ``PREFETCH_RESERVE`` and ``PREFETCH`` (``RESIDUE_ENTRIES`` + 32 and + 38)
+     - 36 and 42
+     - 40 and 46
+     - 44 and 50
+   * - Context write buffer (``RESIDUE_ENTRIES`` + 28)
+     - 32
+     - 36
+     - 40
+   * - ``FRONT_RESERVE`` (3 x ``RESIDUE_ENTRIES`` + 99) and the front FIFO
+     - 111 and 116
+     - 123 and 128
+     - 135 and 140
+   * - Descriptor reserve of the front FIFO and queue (4 x ``RESIDUE_ENTRIES`` + 138)
+     - 154
+     - 170
+     - 186
+
+The other values follow from the same expressions, the front FIFO rounded up to a multiple of four.
 
 The size check counts logic cells at flow synthesis, buffers and ties left out, and allows 1.5 times the
 planned 110,000, so 165,000. Synthesis of the RTL after the rate fixes of the ``desc_`` skid, the line FIFO, the
@@ -2028,13 +2079,13 @@ commit ed60df2 (a 27-entry buffer with the same admission rules for a 12-line FI
 one-beat fragments over 60 connections 17, and a hill-climbing search over burst sequences (eight seeds, 400 to
 6,000 bursts each) 18. On commit 3c70e68 the admission stream ``write_buffer`` held 17.
 
-A reading of ``rge_walker``, ``rge_reassembly`` and ``rge_ingress`` bounds the evictions that can wait together
-at 28. In the last cycle in which ``walker_room`` is high, the buffer, the evict register and the slot changes in
-lookup, prepare and the incoming switch hold at most 6. After it, ``reassembly_room`` high at the last cycle
-with every room high (max(fill, 1) + in flight + 4 < 15) leaves at most 22 lines to leave the line FIFO, since
-each of the four records in S1 to S4 and the three late beats gives at most two lines with its spill. The sum
-of the Admission section's ``ADMITTED_LINES`` (11 + 15) takes the line FIFO's 15 lines while the other terms are
-at their maximum, which the reassembly room rules out. By that reading entries 28 to 31 are never written, so the
+A reading of ``rge_walker``, ``rge_reassembly`` and ``rge_ingress`` bounds the evictions that can wait together at
+28. In the last cycle in which ``walker_room`` is high, the buffer, the evict register and the slot changes in
+lookup, prepare and the incoming switch hold at most 6. After it, ``reassembly_room`` high at the last cycle with
+every room high (max(fill, 1) + in flight + 4 < 15 at the default) leaves at most 22 lines to leave the line FIFO,
+since each of the four records in S1 to S4 and the three late beats gives at most two lines with its spill. The sum
+of the Admission section's ``ADMITTED_LINES`` (11 + 15) takes the line FIFO's 15 lines while the other terms are at
+their maximum, which the reassembly room rules out. By that reading entries 28 to 31 are never written, so the
 mutant of entry 29 cannot be shown at a port. Entry 26 lies inside the bound, and no stream has reached it. The
 reading is not a formal proof, and no equivalence run was made, so both stay listed.
 

@@ -207,7 +207,9 @@ module rge
     .idle              (credit_idle)
   );
 
-  rge_walker u_walker (
+  rge_walker #(
+    .RESIDUE_ENTRIES(RESIDUE_ENTRIES)
+  ) u_walker (
     .clk               (core_clk),
     .rst               (rst),
     .test_enable       (test_enable),
@@ -251,7 +253,9 @@ module rge
     .page_clear_conn (page_clear_conn)
   );
 
-  rge_postq u_postq (
+  rge_postq #(
+    .RESIDUE_ENTRIES(RESIDUE_ENTRIES)
+  ) u_postq (
     .clk         (core_clk),
     .rst         (rst),
     .test_enable (test_enable),
@@ -268,7 +272,9 @@ module rge
     .bad_room    (bad_room)
   );
 
-  rge_outq u_outq (
+  rge_outq #(
+    .RESIDUE_ENTRIES(RESIDUE_ENTRIES)
+  ) u_outq (
     .clk            (core_clk),
     .rst            (rst),
     .test_enable    (test_enable),

@@ -1,6 +1,6 @@
 module rge_outq
   import rge_pkg::*;
-(
+#(parameter int RESIDUE_ENTRIES = 4) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
@@ -51,9 +51,9 @@ module rge_outq
   localparam int FROM_PENDING = PAY_CREDITS;
 
   // records that can still reach the splitter after room falls: two lines a beat over reassembly
-  // and the 3 beats of admission slack, a line fifo of at most 16, the walker and the splitter.
-  localparam int RECORDS_IN_FLIGHT = 2 * (REASSEMBLY_DEPTH + 3) + 16 + WALKER_DEPTH
-                                     + SPLITTER_DEPTH;
+  // and the 3 beats of admission slack, the line fifo and one line more, the walker and the splitter
+  localparam int RECORDS_IN_FLIGHT = 2 * (REASSEMBLY_DEPTH + 3) + line_fifo_depth(RESIDUE_ENTRIES) + 1
+                                     + WALKER_DEPTH + SPLITTER_DEPTH;
 
   // two host lines a record, each of which can also start a run
   localparam int LINE_RESERVE = 2 * RECORDS_IN_FLIGHT + 2;
@@ -61,14 +61,14 @@ module rge_outq
 
   // four descriptors a cycle for every cycle in which records can still arrive, four
   // configuration responses and two bad buffer errors inserted while room is registered.
+  localparam int ADMITTED_LINES = admitted_lines(RESIDUE_ENTRIES);
   localparam int DESC_RESERVE = 4 * (ADMITTED_LINES + 1 + WALKER_DEPTH + SPLITTER_DEPTH) + 4 + 2;
 
-  // the front fifo takes four descriptors a cycle and writes one to the queue, so it grows by
-  // three at most. after the cycle in which room is last computed high, descriptors arrive until
-  // the last line to leave the line fifo has passed the walker input register, the walker and the
-  // splitter.
+  // the front fifo takes four descriptors a cycle and writes one to the queue, so it grows by three
+  // at most, until the last line to leave the line fifo after room was last computed high has passed
+  // the walker input register, the walker and the splitter
   localparam int FRONT_RESERVE = 3 * (ADMITTED_LINES + 1 + WALKER_DEPTH + SPLITTER_DEPTH);
-  localparam int FRONT_DEPTH = FRONT_ROOM + FRONT_RESERVE;
+  localparam int FRONT_DEPTH = (FRONT_ROOM + FRONT_RESERVE + 3) / 4 * 4;
   localparam int FRONT_W = $clog2(FRONT_DEPTH);
 
   // a buffer transferred on buf_ reaches the waiting count two cycles later, and buf_tready falls two

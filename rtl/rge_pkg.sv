@@ -102,19 +102,27 @@ package rge_pkg;
   localparam int WALKER_DEPTH = 5;
   localparam int SPLITTER_DEPTH = 5;
 
-  // every line that can still reach page opening after room falls may take two buffers: two
-  // lines a beat over reassembly and the admission slack of 3 beats, a line fifo of at most 16,
-  // the walker and the splitter; two more cover the takes while room is registered
-  localparam int POST_RESERVE = 2 * (2 * (REASSEMBLY_DEPTH + 3) + 16 + WALKER_DEPTH + SPLITTER_DEPTH) + 2;
-
-  // admission slack and the line fifo of rge_reassembly
+  // admission slack
   localparam int SLACK_BEATS = 3;
-  // the closing beats of RESIDUE_ENTRIES connections in a row can each push two lines, which leaves
-  // up to five lines at the default of four, and room lets the fill reach six
-  localparam int LINE_FIFO_DEPTH = 15;
+
+  // the closing beats of the connections that hold a partial line, at most residue_entries, can
+  // each push two lines in a row, so the line fifo grows with the residue cache
+  function automatic int line_fifo_depth(int residue_entries);
+    return residue_entries + 11;
+  endfunction
 
   // lines that leave the line fifo from the last cycle in which a room is computed high: one a
   // cycle until the spill line of the last admitted beat is pushed, then what the fifo still holds
-  localparam int ADMITTED_LINES = SLACK_BEATS + REASSEMBLY_DEPTH + 3 + LINE_FIFO_DEPTH;
+  function automatic int admitted_lines(int residue_entries);
+    return SLACK_BEATS + REASSEMBLY_DEPTH + 3 + line_fifo_depth(residue_entries);
+  endfunction
+
+  // every line that can still reach page opening after room falls may take two buffers: two
+  // lines a beat over reassembly and the admission slack, the line fifo and one line more, the
+  // walker and the splitter; two more cover the takes while room is registered
+  function automatic int post_reserve(int residue_entries);
+    return 2 * (2 * (REASSEMBLY_DEPTH + 3) + line_fifo_depth(residue_entries) + 1 + WALKER_DEPTH
+                + SPLITTER_DEPTH) + 2;
+  endfunction
 
 endpackage

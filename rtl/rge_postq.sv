@@ -1,6 +1,6 @@
 module rge_postq
   import rge_pkg::*;
-(
+#(parameter int RESIDUE_ENTRIES = 4) (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
@@ -23,15 +23,15 @@ module rge_postq
   localparam int RAM_DEPTH = 256;
   localparam int HOLD_LIMIT = RAM_DEPTH + 2;
   localparam int WAIT_DEPTH = 3;
+  localparam int POST_RESERVE = post_reserve(RESIDUE_ENTRIES);
 
   // the splitter opens up to two pages a cycle and the ram gives one frame a cycle, so every line
-  // that can still reach the carry stage after room falls may use up one frame: those behind the
-  // line fifo, the walker input register, the walker, and the splitter's rotate and page stages;
-  // two more cover the first two cycles, before a new read lands
+  // that can still reach the carry stage after room falls may use up one frame, and two more cover
+  // the first two cycles, before a new read lands
+  localparam int ADMITTED_LINES = admitted_lines(RESIDUE_ENTRIES);
   localparam int PREFETCH_RESERVE = ADMITTED_LINES + WALKER_DEPTH + 3 + 2;
 
-  // six frames above the reserve let a full prefetch serve five consecutive lines that each open
-  // two pages without a stall
+  // six frames above the reserve serve five consecutive lines that each open two pages
   localparam int PREFETCH = PREFETCH_RESERVE + 6;
   localparam int FILL_W = $clog2(PREFETCH + 1);
 

@@ -34,7 +34,7 @@ module rge_reassembly
 );
 
   localparam int ENTRIES = RESIDUE_ENTRIES + 1;
-  localparam int LINE_DEPTH = LINE_FIFO_DEPTH;
+  localparam int LINE_DEPTH = line_fifo_depth(RESIDUE_ENTRIES);
   localparam int POINTER_W = $clog2(LINE_DEPTH);
   localparam int FILL_W = $clog2(LINE_DEPTH + 1);
 

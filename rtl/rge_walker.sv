@@ -1,6 +1,6 @@
 module rge_walker
   import rge_pkg::*;
-(
+#(parameter int RESIDUE_ENTRIES = 4) (
   input  logic              clk,
   input  logic              rst,
   input  logic              test_enable,
@@ -23,7 +23,7 @@ module rge_walker
   // write buffer sizing
   // every line that leaves the line fifo after room was last computed high can be a slot change
   // whose eviction has to wait, and six entries are left for the traffic that room lets through
-  localparam int RESERVED_SWITCHES = ADMITTED_LINES;
+  localparam int RESERVED_SWITCHES = admitted_lines(RESIDUE_ENTRIES);
   localparam int BUFFER_ENTRIES = RESERVED_SWITCHES + 6;
 
   // copies of the buffer pick, one for each 32 bits of the selected context
