@@ -1766,7 +1766,7 @@ when it runs alone. A run passes when its last line is ``BENCH PASS``. Every sce
 cycles in which ``rx_tready`` was low while a beat was offered.
 
 Sign-off allows at most twelve runs. The bench has these: ``workload``, ``power_virus``,
-``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts+line_fifo_bursts+walker_buffer_bursts+context_slot_rate``,
+``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts+line_fifo_bursts+walker_buffer_bursts+context_slot_rate+closing_bursts``,
 ``staging_full``,
 ``descriptor_density``, ``post_prefetch+descriptor_triples``, ``walker_buffer_reserve``,
 ``spill+context``, ``backpressure+post_empty``, ``credits+errors+config``, ``chains+reset`` and ``random``
@@ -1837,11 +1837,18 @@ at seed 1.
        ``walker_room`` compares reaches 6, the most it allows (see Rate limit of the context RAMs). The stream runs
        for 3,000 cycles. With one write buffer entry less (five above the reserved switches) ``rx_tready`` was low
        in 244 cycles, and on commit 1cc5052 in 791.
+   * - ``closing_bursts``
+     - ``RESIDUE_ENTRIES`` connections, from connection 30 on slots 0 upward, send 68-byte messages of random
+       bytes, each cut into fragments of 40, 20 and 8 bytes (DataOffset 24), for 3,000 cycles. Each fragment
+       size is sent by all the connections in turn, so every connection holds a partial line when the one-beat
+       last fragments come in a row. Each of them completes the partial line and ends its message with a 4-byte
+       line, so the fill of the line FIFO reaches ``RESIDUE_ENTRIES`` + 1 (see Admission). With the 15-line FIFO
+       of commit a199a4f, ``rx_tready`` was low in 272 cycles at ``RESIDUE_ENTRIES`` 8 and in 396 at 12.
 
-       In ``error_rate``, ``descriptor_bursts``, ``page_bursts``, ``line_fifo_bursts``,
-       ``walker_buffer_bursts`` and ``context_slot_rate`` every connection is enabled with 255 credits, 258
-       buffers are posted first, and a beat is offered in every cycle. The run fails if ``rx_tready`` is low in
-       any cycle with a beat offered, and prints that count as ``FIGURE <scenario>_held_cycles``.
+       In ``error_rate``, ``descriptor_bursts``, ``page_bursts``, ``line_fifo_bursts``, ``walker_buffer_bursts``,
+       ``context_slot_rate`` and ``closing_bursts`` every connection is enabled with 255 credits, 258 buffers are
+       posted first, and a beat is offered in every cycle. The run fails if ``rx_tready`` is low in any cycle with
+       a beat offered, and prints that count as ``FIGURE <scenario>_held_cycles``.
    * - ``staging_full``
      - ``pay_tready`` is held low from reset while four connections offer WRITEs of 16,000 bytes in fragments of
        1,000 bytes, until ``rx_tready`` has been low for 100 cycles with a beat offered. The host lines of the
@@ -1925,7 +1932,7 @@ at seed 1.
 
 The bench does not override parameters, so it runs at the default ``RESIDUE_ENTRIES`` of 4. A separate
 residue-size simulation (``tests/run_residue.sh``, ``make residue``) builds the block with ``RESIDUE_ENTRIES`` of
-8 and of 12 and runs the ``spill`` traffic on each.
+8 and of 12 and runs the ``spill`` traffic and ``closing_bursts`` on each.
 
 Admission streams
 ~~~~~~~~~~~~~~~~~
@@ -2061,7 +2068,7 @@ the bench before them. Synthesis is run 11's.
      - pass
    * - Residue size
      - ``tests/run_residue.sh``
-     - ``RESIDUE_ENTRIES`` 8 and 12 pass
+     - ``RESIDUE_ENTRIES`` 8 and 12 pass, ``closing_bursts`` with no cycle of ``rx_tready`` low
      - pass
    * - Logic cells
      - flow synthesis, run 11, and ``signoff --only size``

@@ -2029,6 +2029,42 @@ module rge_bench #(
     finish_run();
   endtask
 
+  // The line_fifo_bursts stream on ENTRIES connections from 30 on slots 0 upward, the most that may
+  // hold a partial line, so that ENTRIES closing beats in a row push twice as many lines into the
+  // line FIFO.
+  task automatic test_closing_bursts();
+    fragment_source sources[ENTRIES];
+    bit [63:0] words[$];
+    longint start;
+    longint stop_cycle;
+    for (int c = 0; c < ENTRIES; c++)
+      words.push_back(enable_word(30 + c, c, 255));
+    rate_bring_up(words);
+
+    start = cycle;
+    stop_cycle = cycle + RATE_CYCLES;
+    fork
+      while (cycle < stop_cycle) begin
+        foreach (sources[c]) begin
+          smb_message message = new();
+          fill(message.bytes, 68);
+          sources[c] = source_for(30 + c, message);
+        end
+        foreach (sources[c])
+          send(sources[c].next(40));
+        foreach (sources[c])
+          send(sources[c].next(20));
+        foreach (sources[c])
+          send(sources[c].next(8));
+        pace(32);
+      end
+      rate_window();
+    join
+    drain();
+    rate_verdict(cycle - start);
+    finish_run();
+  endtask
+
   // Connections 60 to 63 keep 31 bytes of a partial line between fragments, so that a fragment of
   // whole lines completes one line in its first beat and leaves 31 bytes again.
   fragment_source partial_sources[4];
@@ -2342,6 +2378,7 @@ module rge_bench #(
         "descriptor_bursts": test_descriptor_bursts();
         "page_bursts": test_page_bursts();
         "line_fifo_bursts": test_line_fifo_bursts();
+        "closing_bursts": test_closing_bursts();
         "walker_buffer_bursts": test_walker_buffer_bursts();
         "context_slot_rate": test_context_slot_rate();
         default: fail($sformatf("unknown test %s", names[i]));

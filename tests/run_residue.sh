@@ -19,7 +19,9 @@ for entries in 8 12; do
       status=1
       continue
     }
-  "$build/entries_$entries/Vrge_residue_tb" +test=spill +period_ns=0.943 > "$build/entries_$entries.log" 2>&1 || true
+  "$build/entries_$entries/Vrge_residue_tb" +test=spill+closing_bursts +period_ns=0.943 \
+    > "$build/entries_$entries.log" 2>&1 || true
+  grep '^closing_bursts: rx_tready low in .* of ' "$build/entries_$entries.log" | sed "s/^/RESIDUE_ENTRIES=$entries: /" || true
   if grep -v '^- ' "$build/entries_$entries.log" | tail -n 1 | grep -qx 'BENCH PASS' &&
      ! grep -q 'BENCH FAIL' "$build/entries_$entries.log"; then
     echo "RESIDUE_ENTRIES=$entries: pass"
