@@ -270,7 +270,9 @@ Scan chains
 
 Every flop is a scan flop in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. In run 9's final database
 the chains hold 3,205 or 3,206 flops, 51,282 in all, and take 3,206 shifts of ``scan_clk`` (32.1 us) to load.
-The chain check and the scan shift simulation pass on that database and its netlist. The scan flops have only
+The chain check and the scan shift simulation pass on that database and its netlist. On the stitched placement of
+the current netlist (runs 12 and 13) they hold 3,501 or 3,502 flops, 56,029 in all (35.0 us), and the chain check
+passes there; no final database of it exists yet. The scan flops have only
 an inverted output, so each stage inverts. A bit shifted into ``scan_in[i]`` leaves ``scan_out[i]`` after as many
 shifts as the chain is long, inverted when that length is odd. The stitch stage writes the length and the first
 and last flop of each chain to ``build/rge/reports/scan_chains.txt``, which the ATPG set-up takes as its chain

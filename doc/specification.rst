@@ -1267,23 +1267,29 @@ The flow synthesis of the whole block, which gave 298 gates before the RTL gates
 Scan
 ~~~~
 
-Every flop is a scan flop (``SDFH`` cells) in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The
-flops are replaced by scan flops after floorplanning, and the chains are stitched after placement
-(``flow/stitch.tcl``). The flops are sorted west to east into 16 columns of equal count, 3,205 or 3,206 flops on run 7,
-and each column is one chain. A chain runs north through the west half of its column and back south through the
-east half, so both of its ends lie near the south edge with the scan ports. Each half is cut into tiles of four
-bands of two rows. Within a tile the chain takes the registers of one clock gate after another and snakes across
-the bands within each, because a hop between two gates' branches needs a hold buffer once their clocks differ by
-more than about 17 ps at FF. On run 7 this left 11,454 of 51,266 hops between branches, against 41,949 when the
-chains followed location alone, for about three times the chain wire (261 against 86 mm, estimated). The
-column takes the scan input that lies in the same west-to-east position and the scan output of the same bit. A
-scan input reaches its first flop through one buffer, and the last flop drives the buffer of its scan output. Hold
-repair may add buffers between the last flop and ``scan_out``, because the port has an output hold budget in
-shift mode, and the chain check accepts any number of buffers there. No
-chain ends on the first stage of the reset synchronizer. A chain takes 32.1 us to load at 100 MHz. The SRAM
-macros are not in the chains, and their output registers are. The clock gates of the RTL take ``scan_en`` as their
-test enable. Synthesis ties the test enable of the gates that it inserts low, and the scan stage connects it to
-``scan_en``, so every gate is open during shift.
+Every flop is a scan flop (``SDFH`` cells) in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. The flops
+are replaced by scan flops after floorplanning, and the chains are stitched after placement (``flow/stitch.tcl``).
+The flops are sorted west to east into 16 columns of equal count, 3,501 or 3,502 flops on run 12, and each column
+is one chain. A chain runs north through the west half of its column and back south through the east half, so both
+of its ends lie near the south edge with the scan ports. Each half is cut into tiles of four bands of two rows.
+Within a tile the chain takes the registers of one clock gate after another and snakes across the bands within
+each, because a hop between two gates' branches needs a hold buffer once their clocks differ by more than about 17
+ps at FF. On run 7 this left 11,454 of 51,266 hops between branches, against 41,949 when the chains followed
+location alone, for about three times the chain wire (261 against 86 mm, estimated). The tree stage then clones
+each gate for groups of up to 16 registers within 40 um, which splits a gate's registers in a tile between clones:
+on run 12 half the hops joined two clones, and 10,297 of them took hold buffers. Once the tree is built and
+trimmed, each tile is therefore ordered again (``flow/scan_order.tcl``). The registers of one clone stay together
+in their stitched order, and the clones follow one another from the latest mean arrival at SS to the earliest, so
+that a hop between clones in a tile launches no earlier than it captures. The first and last register of each chain
+keep their places. On run 13 this left 3,529 hold endpoints for the tree's repair, against 8,252, and 4,637 hold
+buffers, against 10,168 (``runs/layout_run13.rst``). The column takes the scan input that lies in the same
+west-to-east position and the scan output of the same bit. A scan input reaches its first flop through one buffer,
+and the last flop drives the buffer of its scan output. Hold repair may add buffers between the last flop and
+``scan_out``, because the port has an output hold budget in shift mode, and the chain check accepts any number of
+buffers there. No chain ends on the first stage of the reset synchronizer. A chain takes 35.0 us to load at 100
+MHz. The SRAM macros are not in the chains, and their output registers are. The clock gates of the RTL take
+``scan_en`` as their test enable. Synthesis ties the test enable of the gates that it inserts low, and the scan
+stage connects it to ``scan_en``, so every gate is open during shift.
 
 Clock tree
 ~~~~~~~~~~
@@ -2008,11 +2014,11 @@ FIFO of ``rge_outq``, and then the bench scenario ``descriptor_density``. All of
 Results
 ~~~~~~~
 
-The figures below are from the RTL of commit 3c70e68, after the rate fixes between admission and the outputs.
-The sign-off function checks ran as ``signoff run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``
-on that RTL with the bench that adds ``line_fifo_bursts``, ``walker_buffer_bursts`` and ``context_slot_rate``,
-and the admission streams and residue sizes with ``make admission`` and ``make residue`` on the same RTL with
-the bench before them. Synthesis is run 11's.
+The figures below are from the RTL of commit 2e82078, whose line FIFO and reserves follow ``RESIDUE_ENTRIES``,
+with the bench of commit 3cc6f9d, which adds ``closing_bursts``. The sign-off function checks ran as ``signoff
+run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``, and the admission streams and residue sizes
+as ``make admission`` and ``make residue``. At the default size the RTL synthesizes to the netlist of commit
+3c70e68, so synthesis is run 11's.
 
 .. list-table::
    :header-rows: 1
@@ -2049,9 +2055,9 @@ the bench before them. Synthesis is run 11's.
      - pass
    * - Rates with every output ready
      - bench ``bad_buffer_rate``, ``error_rate``, ``descriptor_bursts``, ``page_bursts``,
-       ``line_fifo_bursts``, ``walker_buffer_bursts``, ``context_slot_rate``
+       ``line_fifo_bursts``, ``walker_buffer_bursts``, ``context_slot_rate``, ``closing_bursts``
      - 0 cycles with ``buf_tready`` or ``rx_tready`` low in each; on commit 1cc5052 76, 528, 234, 144, 396,
-       564 and 791
+       564 and 791 for the first seven
      - pass
    * - Admission streams
      - ``make admission``
@@ -2075,7 +2081,7 @@ the bench before them. Synthesis is run 11's.
      - 164,288 (56,029 flops, 479 clock gates), at most 165,000
      - pass
 
-Three mutants survive the mutants run on commit 3c70e68. Two are in the walker's write buffer: the clock gate
+Three mutants survive the mutants run on commit 2e82078, as they did on commit 3c70e68. Two are in the walker's write buffer: the clock gate
 of entry 29 with its clock stuck at 0, and the pick of entry 26 for context bit 0 (``g_pick[0].column[26]``)
 stuck at 0. An evicted context takes the lowest free entry, so they act only when 30 or 27 contexts wait at
 once. The lines that reach the walker after admission stops come from about ten beats in flight, and a beat

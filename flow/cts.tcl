@@ -5,6 +5,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 }
 open_database $build/4_1_stitch.odb
 source flow/clock_leaves.tcl
+source flow/scan_order.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -364,6 +365,9 @@ foreach pass {1 2} {
   puts [format "trim pass %d: %d buffers, target %.1f ps, sinks %.1f to %.1f ps at SS" $pass $added $trim_target \
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
+# tiles of four bands of two rows, as in flow/stitch.tcl
+lassign [scan_order [expr {4 * 4.32}]] tiles reconnected
+puts "scan order by clone arrival: $tiles tiles, $reconnected scan inputs reconnected"
 unset_case_analysis [get_ports test_mode]
 puts "clock buffers moved out of the keep-out: [clear_keep_out]"
 detailed_placement

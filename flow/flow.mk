@@ -111,7 +111,7 @@ $(FLOW_BUILD)/4_1_stitch.odb: $(FLOW_BUILD)/stamps/stitch.sha256
 stitch: $(FLOW_BUILD)/4_1_stitch.odb
 
 # clock tree and repair with the built tree
-$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_1_stitch.odb flow/cts.tcl flow/clock_leaves.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,cts,$(FLOW_BUILD)/4_1_stitch.odb flow/cts.tcl flow/clock_leaves.tcl flow/scan_order.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/4_2_cts.odb: $(FLOW_BUILD)/stamps/cts.sha256
 	$(call openroad_stage,flow/cts.tcl,$@)
 

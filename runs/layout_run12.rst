@@ -150,9 +150,141 @@ Cell area on ``5_1_grt.odb``: the front FIFO's box 76.9% (run 11: 86.7%), east o
 79.8% (76.3%). Over 10 um bins, 55 stand at 85% or more (run 11: 100) and 27 at 90% or more (38), most of them
 along the front box's south edge and in the walker write buffer's area.
 
-Detailed routing has not been started: it needs the machine alone for about two hours (run 11's took 46.1 GB of
-the 47 in its first iterations), and the session could not hold it together with the ECO. The next steps are
-``make route``, whose first iterations are to be compared with run 10's and run 11's, then ``make eco``, ``make
-eco2``, the final stage, the views and sign-off.
+Detailed routing
+----------------
 
-Not run on run 12: ``make place-report``, detailed routing and everything after it.
+``make route`` on ``5_1_grt.odb`` (14 threads). Violations after each iteration, against runs 10 and 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 10
+     - Run 11
+     - Run 12
+   * - 0
+     - 127,928
+     - 196,213
+     - 180,115
+   * - 1
+     - 42,091
+     - 97,404
+     - 81,874
+   * - 2
+     - 39,149
+     - 99,009
+     - 82,081
+   * - 3
+     - 6,551
+     - 44,460
+     - 35,947
+   * - 4
+     - 2,626
+     - 33,307
+     - 28,242
+   * - 5
+     - 1,388
+     - 27,889
+     - 24,776
+   * - 6
+     -
+     - stopped
+     - 22,399
+   * - 7
+     -
+     -
+     - 20,969
+   * - 8
+     -
+     -
+     - 19,111
+   * - 9
+     -
+     -
+     - 18,080
+   * - 10
+     -
+     -
+     - 13,463
+
+After iteration 5 the violations lay on every layer from M2 to M7 (M4 7,807, M3 6,237, M2 3,983, M5 2,687, M6
+1,101, cut spacing 2,287), most of them end-of-line keep-outs (10,759) and shorts (6,983), as in run 11. After
+iteration 10 the split was the same at about half the count (M4 4,536, M3 3,371, M2 2,192; keep-outs 6,095, shorts
+3,402). Iterations 0 to 2 took 29, 27 and 19 minutes and iterations 3 to 7 six to fourteen. The router's memory
+peaked at 45.8 GB in iteration 2, against the machine's 47, and a 16 GB swap file was added on the machine then, so
+that the kernel would not end the stage. Iterations 8 to 10 ran beside run 13's tree stage and took 9, 13 and 19
+minutes, with up to 3.6 GB of the router's memory in swap.
+
+The stage was stopped in iteration 11, 3 h 15 min after it began. Falling by a tenth to a quarter an iteration,
+the count would still have stood in the thousands at the bounded schedule's end (iteration 20), where run 10 left
+6, and the remaining iterations would have taken the time that run 13's global routing needed. No routed database
+of run 12 exists, and the router writes its report only at the stage's end, so the violations were not mapped by
+place. Run 12 is the second layout of this netlist whose detailed route did not converge.
+
+Where the added cells come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standard cells fill 64.3% of the core outside the macros after placement, 72.0% after the tree stage and 73.0%
+on the global routes (``runs/trials/hold_sinks.tcl``). Of the 3,990 um2 that the tree stage adds, the 7,395 gate
+clones (ICGx4, 0.306 um2 each) take 2,263 um2 in place of the 479 gates, and its 10,168 hold buffers 741 um2. On
+the global routes the 13,891 hold buffers take 1,012.7 um2: 10,235 drive a scan input, 2,228 another hold buffer,
+and 882 a data input of logic.
+
+``runs/trials/hop_clocks.tcl`` traces every scan hop back through its hold buffers and compares the clock nets
+of its two registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hops within one clock net
+     - Hops between clock nets
+   * - ``4_1_stitch.odb`` (gates before cloning)
+     - 42,823
+     - 13,190
+   * - ``5_1_grt.odb``, with hold buffers
+     - 1
+     - 10,297
+   * - ``5_1_grt.odb``, without
+     - 29,087
+     - 16,628
+
+No hop within a clone needed a hold buffer. The stitch keeps the registers of one gate together within each tile of
+four bands, but the clones split each gate's registers by place over 40 um, across the tiles, so that half the hops
+join two clones. A hop whose capture clone is clocked later than its launch clone by more than the hop's own delay,
+less the OCV on the two branches, misses hold at FF, and 38% of such hops took a buffer, most of them in the
+register-dense areas where the router struggles.
+
+Scan order for run 13
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scan_order.tcl`` orders each tile of a chain again once the tree is built and trimmed: the registers of
+one clone stay together in their stitched order, and the clones follow one another from the latest mean arrival
+at SS to the earliest, so that a hop between two clones in a tile launches no earlier than it captures. The first
+and last register of each chain stay in place, so the stitch report's chain ends hold. On run 12's tree before
+repair (``runs/trials/scan_order_trial.tcl``, placement estimate, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan order
+     - Scan inputs below 0 ps of hold
+     - Below 5 ps (the tree's hold margin)
+     - Scan hop length
+   * - Run 12 (stitch)
+     - 3,633
+     - 7,454
+     - 293,143 um
+   * - Clone order in each tile
+     - 989
+     - 2,742
+     - 304,179 um
+
+Of the 2,742 hops left below 5 ps, 1,235 launch from a register clocked earlier than the capture at SS: the hops
+between tiles, and hops between clones whose mean arrivals are close. The other 1,496 launch later, by less than
+the OCV on their branches, and 11 come from the scan input ports. The reorder reconnected 26,636 scan inputs and
+added 11,036 um of scan hop length (3.8%), about 0.4% of the signal wire.
+
+Run 13 (``layout_run13.rst``) takes run 12's stitched placement and builds the tree again with this scan order.
+
+Not run on run 12: ``make place-report``, the rest of detailed routing and everything after it.

@@ -374,14 +374,23 @@ Runs
      - 164,288 logic cells at synthesis; 63.31% at the floorplan; front FIFO box 84.5% after the tree
      - layout_run11.rst
    * - Run 12, commit 3c70e68's RTL, front FIFO box capped at 78, gate clones within 40 um
-     - global routing (``5_1_grt.odb``), 4,732 s; detailed routing not started
+     - detailed routing stopped in iteration 11 (3 h 15 min)
      - +0.52 at placement (ideal clocks); -19.92 after the tree's repair; **-20.08** on the global routes after repair (``u_frame_gate`` clone ``ENA``)
      - -1,472.76 after the tree; -242.22 on the global routes
      - +1.63 after the tree (10,168 hold buffers); -0.33 on the global routes
      - 0 after 8 extra rounds, 41.24% of resources, 2,853,375 um
-     - not run
-     - front FIFO box 60.7% at placement, 75.3% after the tree
+     - 13,463 after iteration 10 (stopped)
+     - front FIFO box 60.7% at placement, 75.3% after the tree; 13,891 hold buffers on the global routes
      - layout_run12.rst
+   * - Run 13, run 12's stitched placement, scan chains ordered by gate clone at the tree
+     - global routing (``5_1_grt.odb``), 4,866 s; detailed routing not started
+     - -19.20 after the tree's repair; **-23.39** on the global routes after repair (run table clone ``ENA``)
+     - -1,152.52 after the tree; -574.50 on the global routes
+     - +1.70 after the tree (4,637 hold buffers); +0.61 on the global routes (7,349 hold buffers in all, run 12: 13,891)
+     - 0 after 6 extra rounds, 41.25% of resources, 2,848,240 um
+     - not run
+     - front FIFO box 74.3% after the tree; 75.7% on the global routes; 72.1% of the core outside the macros (run 12: 73.0%)
+     - layout_run13.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

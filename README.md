@@ -12,34 +12,49 @@ The block is **not signed off**. Its RTL changed at commit 3c70e68 (frozen there
 between admission and the outputs: with every output ready it now takes one beat a cycle on the streams that
 Interface, section Throughput, allows, where it had fallen to 0.8 descriptors a cycle on `desc_` and dropped
 `rx_tready` on short bursts of descriptors, page openings and closing lines. That RTL passes its function checks
-and synthesizes to 164,288 logic cells, against 165,000 allowed.
+and synthesizes to 164,288 logic cells, against 165,000 allowed. Commit 2e82078 then sized the line FIFO and the
+reserves behind it from `RESIDUE_ENTRIES`, since twelve connections closing in a row had held `rx_tready` low at
+the largest accepted size. At the default size its flow synthesis gives a netlist byte-identical to that of
+commit 3c70e68, so the layout below is the layout of both.
 
 Its first layout, run 11 (`runs/layout_run11.rst`), did not route: after the clock tree the front FIFO's box held
 84.5% cell area (run 9: 77.0%), and the detailed router still had 27,889 violations after its sixth iteration, so
 it was stopped. Run 12 (`runs/layout_run12.rst`) takes the same netlist from global placement with that box capped
 lower and the clock gate clones grouped within 40 um: the box holds 75.3% after the tree, whose spread and slew
-pass. Its global routes have no overflow and read -20.08 ps at SS after repair (run 11: -29.83 ps), at the enables
-of the frame gate's clones, with hold -0.33 ps. Detailed routing, the two ECO rounds (which now give useful skew
-to clock gate clones whose enable misses setup), the final stage, the views and sign-off have not run on it.
+pass. Its global routes had no overflow and read -20.08 ps at SS after repair, but its detailed route did not
+converge either: 13,463 violations after iteration 10 on every layer from M2 to M7, where run 10 of the RTL before
+the mend had 1,388 after iteration 5, so it was stopped. On its global routes 13,891 hold buffers stood in the
+core, 89% of them on scan hops between two gate clones. Run 13 (`runs/layout_run13.rst`) takes run 12's placement
+and orders each tile of the scan chains by clone arrival once the tree is built, which took the tree stage's hold
+buffers from 10,168 to 4,637. Its global routes have no overflow, with the same demand as run 12's (41.25% of the
+resources), 7,349 hold buffers where run 12 had 13,891, and -23.39 ps at SS after repair (run table clone enables),
+hold +0.61 ps. Detailed routing, the two ECO rounds, the final stage, the views and sign-off have not run on it.
 
 Every layout figure in the table below that names run 10b, 9 or an earlier run is of the RTL before the mend
 (commit 1cc5052, RTL of commit b2776e1), and none of it has been repeated on commit 3c70e68. Run 10b's ECO by
 threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and left one hold endpoint at FF
 (-1.76 ps) and a router short; it shows what the flow reaches.
 
-Figures below come from the working tree of this commit (function checks with the bench of this commit on the
-RTL of commit 3c70e68), commit 3c70e68 (`make admission`, `make residue`, synthesis), runs 11 and 12, run 10b
+Figures below come from commit 3cc6f9d (function checks, `make admission` and `make residue` on the RTL of
+commit 2e82078, whose default netlist is that of commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
+13 (run 13 with the flow of this commit), run 10b
 (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
 (`runs/layout_run9.rst`), unless a row names another source.
 
 ## RTL freeze
 
-The RTL is frozen again at commit 3c70e68, after the rate mend (the `desc_` skid of 8 entries, a line FIFO of
-15, a descriptor front FIFO of 116 with a room of 5, a walker write buffer of 32 and a frame prefetch of 42) and
+The RTL is frozen again at commit 2e82078. Commit 3c70e68 made the rate mend (the `desc_` skid of 8 entries, a
+line FIFO of 15, a descriptor front FIFO of 116 with a room of 5, a walker write buffer of 32 and a frame prefetch
+of 42 at the default size) and
 a run count in `outq_room` that leaves the run freed in the cycle out, which took the line metadata select off
 the room's path. The four streams of the fault report are bench scenarios that fail on the RTL before the mend
 and pass on this one, and so are the line FIFO and write buffer shortfalls (`line_fifo_bursts`,
-`walker_buffer_bursts`). A sustained stream of slot changes on one context RAM, which met every condition that
+`walker_buffer_bursts`). Commit 2e82078 derives the line FIFO (`RESIDUE_ENTRIES` + 11 lines) and every reserve
+counted in lines behind it from `RESIDUE_ENTRIES`, so that at 8 and 12 the connections that hold a partial line
+can close in a row: `closing_bursts` held `rx_tready` low in 272 and 396 cycles at 8 and 12 before it and in none
+after it, and `POST_RESERVE` is now 2 x `RESIDUE_ENTRIES` + 78 (86 at the default, Interface and Integration).
+The synthesized netlist of the default configuration did not change (sha256 2b866952, the same file as run 12's
+`synth.v`). A sustained stream of slot changes on one context RAM, which met every condition that
 Interface then stated, held `rx_tready` low in 1,000 of 3,121 cycles: the two single-port context RAMs take a
 read and a write for each slot change. Interface, Throughput, now states that limit, Specification, Rate limit of
 the context RAMs, derives it, and `context_slot_rate` holds a stream at it. The freezes before were commit
@@ -53,35 +68,37 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | run 12, not routed: placement repair +0.52 ps with ideal clocks, after the tree's repair -19.92 ps on the placement estimate; on its global routes after repair -20.08 ps (TNS -242 ps) at the frame gate's clone enables, hold -0.33 ps; run 11 (not routed): -29.83 ps on its global routes at enables of the run table's gate clones; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | runs 12 and 11; run 10b, 16e1b7e | open for this RTL |
-| Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (run 12 after the tree's repair +1.63 ps on the placement estimate); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
+| Core clock | 943 ps at SS, WNS >= 0 | run 13, not routed: after the tree's repair -19.20 ps, on its global routes after repair -23.39 ps (TNS -575 ps) at the run table's clone enables, hold +0.61 ps; run 12, not routed: placement repair +0.52 ps with ideal clocks, after the tree's repair -19.92 ps on the placement estimate; on its global routes after repair -20.08 ps (TNS -242 ps) at the frame gate's clone enables, hold -0.33 ps; run 11 (not routed): -29.83 ps on its global routes at enables of the run table's gate clones; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | runs 13, 12 and 11; run 10b, 16e1b7e | open for this RTL |
+| Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (after the tree's repair on the placement estimate: run 13 +1.70 ps with 4,637 hold buffers, run 12 +1.63 ps with 10,168); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | run 12 (tree before repair): spread 35.2 ps at FF, worst slew 47.0 ps at TT; run 11: 36.2 ps and 43.4 ps | run 12, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | 3c70e68, bench | met |
-| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts` and `context_slot_rate` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `make admission` passes every stream | this commit's bench on 3c70e68 | met |
-| Testbench | every run passes | 12 runs, 16 of 16 items | this commit's bench on 3c70e68 | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | this commit's bench on 3c70e68 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | this commit's bench on 3c70e68 | met |
+| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts`, `context_slot_rate` and `closing_bursts` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `closing_bursts` at `RESIDUE_ENTRIES` 8 and 12 in `make residue`: 0 and 0 (272 and 396 on a199a4f); `make admission` passes every stream | 3cc6f9d's bench on 2e82078 | met |
+| Testbench | every run passes | 12 runs, 16 of 16 items | 3cc6f9d's bench on 2e82078 | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | 3cc6f9d's bench on 2e82078 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | 3cc6f9d's bench on 2e82078 | met |
 | Logic cells at synthesis | at most 165,000 (1.5 times 110,000) | 164,288 (56,029 flops, 479 clock gates) | run 11, 3c70e68, `signoff --only size` | met |
 | Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 72 for two interleaved (row T1, stated); drains 112 cycles after a 150-cycle stall | 3c70e68, bench | met, T1 open as a figure |
 | Utilization | 56% at the start | 63.31% of synthesized cells, taps and macros in the fixed outline | run 11, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
-| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | run 12: 16 chains of 3,501 or 3,502 flops (0.03%), the chain check passes on its stitched placement; run 10b: the chain check and the shift simulation passed on its final netlist (Icarus) | run 12; run 10b | open for this RTL |
+| Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | run 12: 16 chains of 3,501 or 3,502 flops (0.03%), the chain check passes on its stitched placement and on run 13's tree, whose scan order follows the gate clones; run 10b: the chain check and the shift simulation passed on its final netlist (Icarus) | runs 12 and 13; run 10b | open for this RTL |
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | run 9 (an earlier RTL): VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57%, maps in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on a final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | run 10b: setup, hold and latest clock-to-output within 8.41 ps; earliest clock-to-output +33.73 ps at SS, +21.69 at TT, +16.11 at FF (`cred_valid`), which the models do not carry | run 10b, 16e1b7e | open |
-| Routing, DRC, LVS | clean | run 11: detailed routing stopped with 27,889 violations after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | run 11; run 10b, 16e1b7e | open |
+| Routing, DRC, LVS | clean | run 13: global routes without overflow (41.25% of the resources), detailed routing not started; run 12: detailed routing stopped with 13,463 violations after iteration 10; run 11: stopped with 27,889 after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | runs 13, 12 and 11; run 10b, 16e1b7e | open |
 | Power | figure | run 9 (an earlier RTL): 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (estimates) | run 9, aa71855 | figure |
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure and cause. In short:
 
-- Run 12, the layout of commit 3c70e68 (`runs/layout_run12.rst`): its global routes read -20.08 ps at SS after
-  repair (the frame gate's and the run table's clone enables, `run_head`), and hold -0.33 ps, on the calibrated
-  estimate. Detailed routing (with the machine alone; run 11's peaked at 46.1 GB of 47), the two ECO rounds, the
-  final stage, the views, sign-off and the own checks come next. The cells that the front FIFO's cap moved out
-  stand along the box's south edge (90% to 97% in 10 um bins at y 110 to 120 um), and the walker write buffer's
-  area holds up to 97%; whether the router converges there is not known yet.
+- Routing of this netlist. Runs 11 and 12 did not converge in detailed routing (27,889 violations after iteration
+  5, and 13,463 after iteration 10), with the global routes at 41.2% of the resources, where run 10 of the RTL
+  before the mend converged at 36.9%. Run 13 (`runs/layout_run13.rst`) is the third attempt: the tree stage's hold
+  buffers fell from 10,168 to 4,637 with the scan order by clone, but its global routes carry the same demand as
+  run 12's (41.25%), so whether its detailed route converges is doubtful and not known yet. Detailed routing (with
+  the machine alone), the two ECO rounds, the final stage, the views, sign-off and the own checks come next. Levers
+  not yet tried: the layer adjustments of the global router (M5 to M7 carry 33%, 29% and 13%), the 7,395 ICGx4 gate
+  clones (2,263 um2, most of what the tree stage adds), and a lower placement density.
 - Every layout check of this RTL: setup and hold in both modes, routing, DRC and LVS, the clock tree, static
   drop, power, the views and their read-back, the rtl check, and the own checks on the final netlist. The last
   routed layout (run 10b, RTL before the mend) met setup at SS after an ECO by threshold voltage swaps and useful
