@@ -10,10 +10,14 @@
 # M1 to M4 and the traffic between the west logic and the east RAMs and ports crosses on M6. M4 now
 # holds back 5% and M5 to M7 nothing; with the narrowed trunk rule that routed without overflow
 # (runs/layout_run7.rst, section Global routing).
+# Runs 11 and 12 did not converge in detailed routing, most violations on M2 to M4, whose demand had grown by
+# 4 to 7% over run 10's with the rate mend while M5 to M7 carried 33%, 29% and 13%. With M2 at 35%, M3 at 32% and
+# M4 at 18% run 13's tree routed without overflow after 9 extra rounds and put M2 to M4 at or below run 10's demand
+# (runs/layout_run13.rst, section Layer adjustment trial).
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.12
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.32
+set_global_routing_layer_adjustment M4 0.18
 set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M6 0
 set_global_routing_layer_adjustment M7 0

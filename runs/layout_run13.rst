@@ -98,3 +98,71 @@ take on the extracted wires. Run 13 has 6,542 fewer hold buffers than run 12 and
 global router's demand is run 12's, and runs 11 and 12 failed in detailed routing with that demand on M2 to M4
 (run 10, which converged, used 56.2%, 58.3% and 48.5% there). Detailed routing has not been started: it needs the
 machine alone for about three hours, more than the session had left.
+
+Layer adjustment trial
+----------------------
+
+Runs 11 and 12 left most of their detailed-route violations on M2 to M4, and their global routes carried 4.5%,
+6.7% and 7.2% more demand there than run 10's, which converged, while M5 to M7 stood at 33%, 29% and 13%.
+``runs/trials/grt_layers.tcl`` repeats the first global route of the stage on run 13's tree with other layer
+adjustments (4 threads each, two at once, about 40 minutes with pin access). Demand in routing tracks, against the
+flow's adjustments of M2 0.30, M3 0.20 and M4 0.05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Wire
+     - Extra rounds, overflow
+   * - Run 10 (RTL before the mend), 0.30, 0.20, 0.05
+     - 588k
+     - 1,109k
+     - 855k
+     - 597k
+     - 326k
+     - 160k
+     - 2,568,451 um
+     - 7, none
+   * - Run 13, 0.30, 0.20, 0.05
+     - 614k
+     - 1,190k
+     - 921k
+     - 678k
+     - 453k
+     - 210k
+     - 2,848,240 um
+     - 6, none
+   * - M3 0.27, M4 0.12
+     - 616k
+     - 1,112k
+     - 863k
+     - 743k
+     - 507k
+     - 243k
+     - 2,865,005 um
+     - 9, none
+   * - M2 0.35, M3 0.32, M4 0.18
+     - 573k
+     - 1,054k
+     - 858k
+     - 797k
+     - 549k
+     - 278k
+     - 2,886,258 um
+     - 9, none
+
+The last variant puts M2 to M4 at or below run 10's demand, for 1.3% more wire, and carries the rest on M5 to M7
+(39%, 36% and 18% of their tracks), where no run has had trouble. ``flow/route_layers.tcl`` now holds those
+adjustments, so the next ``make global-route`` on run 13's tree is run 14; run 13's own global routes and figures
+above come from the flow of commit f449140. A first version of the trial kept M4 at 5% in the north band with a
+region adjustment, and the router then reported M4 with more resources than the layer has (3,485,909 against
+1,922,817 tracks), so that variant was stopped and its figures are not used.
+
+Not run on run 13: detailed routing and everything after it, ``make place-report`` and ``make clock-report``
+(the tree is run 12's, built from the same database with the same settings).

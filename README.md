@@ -28,7 +28,9 @@ core, 89% of them on scan hops between two gate clones. Run 13 (`runs/layout_run
 and orders each tile of the scan chains by clone arrival once the tree is built, which took the tree stage's hold
 buffers from 10,168 to 4,637. Its global routes have no overflow, with the same demand as run 12's (41.25% of the
 resources), 7,349 hold buffers where run 12 had 13,891, and -23.39 ps at SS after repair (run table clone enables),
-hold +0.61 ps. Detailed routing, the two ECO rounds, the final stage, the views and sign-off have not run on it.
+hold +0.61 ps. A trial on its tree moved wire from M2 to M4 up to M5 to M7 without overflow, and the flow now holds
+those layer adjustments for run 14. Detailed routing, the two ECO rounds, the final stage, the views and sign-off
+have not run on this netlist.
 
 Every layout figure in the table below that names run 10b, 9 or an earlier run is of the RTL before the mend
 (commit 1cc5052, RTL of commit b2776e1), and none of it has been repeated on commit 3c70e68. Run 10b's ECO by
@@ -37,7 +39,7 @@ threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and le
 
 Figures below come from commit 3cc6f9d (function checks, `make admission` and `make residue` on the RTL of
 commit 2e82078, whose default netlist is that of commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
-13 (run 13 with the flow of this commit), run 10b
+13 (run 13 with the flow of commit f449140), run 10b
 (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
 (`runs/layout_run9.rst`), unless a row names another source.
 
@@ -94,11 +96,12 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
 - Routing of this netlist. Runs 11 and 12 did not converge in detailed routing (27,889 violations after iteration
   5, and 13,463 after iteration 10), with the global routes at 41.2% of the resources, where run 10 of the RTL
   before the mend converged at 36.9%. Run 13 (`runs/layout_run13.rst`) is the third attempt: the tree stage's hold
-  buffers fell from 10,168 to 4,637 with the scan order by clone, but its global routes carry the same demand as
-  run 12's (41.25%), so whether its detailed route converges is doubtful and not known yet. Detailed routing (with
-  the machine alone), the two ECO rounds, the final stage, the views, sign-off and the own checks come next. Levers
-  not yet tried: the layer adjustments of the global router (M5 to M7 carry 33%, 29% and 13%), the 7,395 ICGx4 gate
-  clones (2,263 um2, most of what the tree stage adds), and a lower placement density.
+  buffers fell from 10,168 to 4,637 with the scan order by clone, but its global routes carry run 12's demand
+  (41.25%), and its detailed route has not been run. A trial on its tree found layer adjustments (M2 35%, M3 32%,
+  M4 18%) that route without overflow and put M2 to M4 back at run 10's demand, and the flow now holds them, so
+  the next `make route` is run 14: global routing of run 13's tree with them, then detailed routing with the
+  machine alone. The two ECO rounds, the final stage, the views, sign-off and the own checks follow. Levers not yet
+  tried: the 7,395 ICGx4 gate clones (2,263 um2, most of what the tree stage adds) and a lower placement density.
 - Every layout check of this RTL: setup and hold in both modes, routing, DRC and LVS, the clock tree, static
   drop, power, the views and their read-back, the rtl check, and the own checks on the final netlist. The last
   routed layout (run 10b, RTL before the mend) met setup at SS after an ECO by threshold voltage swaps and useful
