@@ -8,14 +8,14 @@ per network port.
 
 ![run 12, commit 3c70e68 after the clock tree (4_2_cts.odb): macros purple, registers green, buffers orange, other logic blue](runs/cts_run12.png)
 
-The block is **not signed off**. Its RTL changed at commit 3c70e68 (frozen there, see below) to mend rate faults
-between admission and the outputs: with every output ready it now takes one beat a cycle on the streams that
-Interface, section Throughput, allows, where it had fallen to 0.8 descriptors a cycle on `desc_` and dropped
+The block is **not signed off**. Its RTL changed at commit 3c70e68 (frozen at commit 2e82078, see below) to mend
+rate faults between admission and the outputs: with every output ready it now takes one beat a cycle on the streams
+that Interface, section Throughput, allows, where it had fallen to 0.8 descriptors a cycle on `desc_` and dropped
 `rx_tready` on short bursts of descriptors, page openings and closing lines. That RTL passes its function checks
 and synthesizes to 164,288 logic cells, against 165,000 allowed. Commit 2e82078 then sized the line FIFO and the
 reserves behind it from `RESIDUE_ENTRIES`, since twelve connections closing in a row had held `rx_tready` low at
-the largest accepted size. At the default size its flow synthesis gives a netlist byte-identical to that of
-commit 3c70e68, so the layout below is the layout of both.
+the largest accepted size. At the default size its flow synthesis gives a netlist byte-identical to that of commit
+3c70e68, so the layout below is the layout of both.
 
 Its first layout, run 11 (`runs/layout_run11.rst`), did not route: after the clock tree the front FIFO's box held
 84.5% cell area (run 9: 77.0%), and the detailed router still had 27,889 violations after its sixth iteration, so
@@ -116,6 +116,10 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   at most n + 5 pages (Interface, Throughput); denser bursts hold `rx_tready` low. A front FIFO room of 9 would
   take n + 8, but gave 165,196 logic cells, over the limit.
 - Timing models: one clock-to-output arc, so the earliest arrival is not modelled.
+- Sizes other than 4, 8 and 12: the descriptor front FIFO is rounded up to a multiple of four entries so that its
+  banks stay apart at the wrap, which matters where `RESIDUE_ENTRIES` is not a multiple of four. That rests on a
+  reading of the bank logic. The spill run at 7 passed with and without the rounding, so no run reaches the wrap
+  with several descriptors in a cycle at such a size.
 - Interface, Throughput, promised one beat a cycle on streams of slot changes on one context RAM that the RTL
   cannot keep (two single-port RAMs, a read and a write for each slot change). The limit is now stated and
   tested (`context_slot_rate`); streams beyond it hold `rx_tready` low, and a cycle model's search, not a proof
