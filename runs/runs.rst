@@ -391,6 +391,15 @@ Runs
      - not run
      - front FIFO box 74.3% after the tree; 75.7% on the global routes; 72.1% of the core outside the macros (run 12: 73.0%)
      - layout_run13.rst
+   * - Run 14, run 13's tree, global routing layer adjustments M2 0.35, M3 0.32, M4 0.18 (8f09431), first attempt
+     - global routing stopped with the workplace during its hold repair; the build was lost with the machine
+     - -239.06 on the global routes before repair; **-20.44** after the setup repair (``g_run[35]`` clone ``ENA``)
+     - StTNS -252.0, EnTNS -427.5 after the setup repair (192 endpoints)
+     - -30.72 on the global routes before repair; hold repair not finished (2,841 endpoints)
+     - 0 after 9 extra rounds, 2,886,258 um
+     - not run
+     - 147 slew buffers, 1,164 cells resized by the setup repair
+     - layout_run14.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

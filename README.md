@@ -29,8 +29,11 @@ and orders each tile of the scan chains by clone arrival once the tree is built,
 buffers from 10,168 to 4,637. Its global routes have no overflow, with the same demand as run 12's (41.25% of the
 resources), 7,349 hold buffers where run 12 had 13,891, and -23.39 ps at SS after repair (run table clone enables),
 hold +0.61 ps. A trial on its tree moved wire from M2 to M4 up to M5 to M7 without overflow, and the flow now holds
-those layer adjustments for run 14. Detailed routing, the two ECO rounds, the final stage, the views and sign-off
-have not run on this netlist.
+those layer adjustments. Run 14 (`runs/layout_run14.rst`) routes run 13's tree with them: its first global route
+had no overflow after 9 extra rounds and read -20.44 ps after the setup repair, and the workplace stopped during
+its hold repair. The machine was then replaced with an empty build, so run 14 runs again from synthesis with the
+committed flow. Detailed routing, the two ECO rounds, the final stage, the views and sign-off have not run on this
+netlist.
 
 Every layout figure in the table below that names run 10b, 9 or an earlier run is of the RTL before the mend
 (commit 1cc5052, RTL of commit b2776e1), and none of it has been repeated on commit 3c70e68. Run 10b's ECO by
@@ -39,7 +42,7 @@ threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and le
 
 Figures below come from commit 3cc6f9d (function checks, `make admission` and `make residue` on the RTL of
 commit 2e82078, whose default netlist is that of commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
-13 (run 13 with the flow of commit f449140), run 10b
+13 (run 13 with the flow of commit f449140), the first attempt of run 14 (flow of commit 8f09431), run 10b
 (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
 (`runs/layout_run9.rst`), unless a row names another source.
 
@@ -86,7 +89,7 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | run 9 (an earlier RTL): VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57%, maps in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on a final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | run 10b: setup, hold and latest clock-to-output within 8.41 ps; earliest clock-to-output +33.73 ps at SS, +21.69 at TT, +16.11 at FF (`cred_valid`), which the models do not carry | run 10b, 16e1b7e | open |
-| Routing, DRC, LVS | clean | run 13: global routes without overflow (41.25% of the resources), detailed routing not started; run 12: detailed routing stopped with 13,463 violations after iteration 10; run 11: stopped with 27,889 after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | runs 13, 12 and 11; run 10b, 16e1b7e | open |
+| Routing, DRC, LVS | clean | run 14, first attempt: global routes without overflow after 9 extra rounds (2,886,258 um), stopped in the hold repair; run 13: global routes without overflow (41.25% of the resources), detailed routing not started; run 12: detailed routing stopped with 13,463 violations after iteration 10; run 11: stopped with 27,889 after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | runs 14, 13, 12 and 11; run 10b, 16e1b7e | open |
 | Power | figure | run 9 (an earlier RTL): 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (estimates) | run 9, aa71855 | figure |
 
 ## Open
@@ -98,9 +101,10 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   before the mend converged at 36.9%. Run 13 (`runs/layout_run13.rst`) is the third attempt: the tree stage's hold
   buffers fell from 10,168 to 4,637 with the scan order by clone, but its global routes carry run 12's demand
   (41.25%), and its detailed route has not been run. A trial on its tree found layer adjustments (M2 35%, M3 32%,
-  M4 18%) that route without overflow and put M2 to M4 back at run 10's demand, and the flow now holds them, so
-  the next `make route` is run 14: global routing of run 13's tree with them, then detailed routing with the
-  machine alone. The two ECO rounds, the final stage, the views, sign-off and the own checks follow. Levers not yet
+  M4 18%) that route without overflow and put M2 to M4 back at run 10's demand, and the flow now holds them.
+  Run 14 (`runs/layout_run14.rst`) is global routing of run 13's tree with them, then detailed routing with the
+  machine alone. Its first global route was stopped with the workplace during the hold repair, and the machine
+  was replaced with an empty build, so run 14 is being rebuilt from synthesis. The two ECO rounds, the final stage, the views, sign-off and the own checks follow. Levers not yet
   tried: the 7,395 ICGx4 gate clones (2,263 um2, most of what the tree stage adds) and a lower placement density.
 - Every layout check of this RTL: setup and hold in both modes, routing, DRC and LVS, the clock tree, static
   drop, power, the views and their read-back, the rtl check, and the own checks on the final netlist. The last
