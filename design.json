@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=power_virus",
       "+test=short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts+line_fifo_bursts+walker_buffer_bursts+context_slot_rate+closing_bursts",
-      "+test=staging_full",
+      "+test=staging_full+staging_interleaved",
       "+test=descriptor_density",
       "+test=post_prefetch+descriptor_triples",
       "+test=walker_buffer_reserve",

@@ -34,7 +34,6 @@ module rge_outq
 );
 
   localparam int STAGE_LINES = 256;
-  localparam int RUN_ENTRIES = 128;
   // the front fifo drains one descriptor a cycle, so room holds while any n consecutive cycles
   // bring at most n + 4
   localparam int FRONT_ROOM = 5;
@@ -49,26 +48,27 @@ module rge_outq
   localparam int GROUPS = (BEAT_W + GROUP_W - 1) / GROUP_W;
   localparam int SOURCES = PAY_CREDITS + 1;
   localparam int FROM_PENDING = PAY_CREDITS;
-
   // records that can still reach the splitter after room falls: two lines a beat over reassembly
   // and the 3 beats of admission slack, the line fifo and one line more, the walker and the splitter
   localparam int RECORDS_IN_FLIGHT = 2 * (REASSEMBLY_DEPTH + 3) + line_fifo_depth(RESIDUE_ENTRIES) + 1
                                      + WALKER_DEPTH + SPLITTER_DEPTH;
-
-  // two host lines a record, each of which can also start a run
+  // two host lines a record, each of which can also start a run. The run table holds 42 waiting runs
+  // above its reserve at every size (128 entries at the default).
   localparam int LINE_RESERVE = 2 * RECORDS_IN_FLIGHT + 2;
   localparam int RUN_RESERVE = 2 * RECORDS_IN_FLIGHT + 2;
-
+  localparam int RUN_ENTRIES = 42 + RUN_RESERVE;
+  localparam int RUN_W = $clog2(RUN_ENTRIES);
   // four descriptors a cycle for every cycle in which records can still arrive, four
   // configuration responses and two bad buffer errors inserted while room is registered.
   localparam int ADMITTED_LINES = admitted_lines(RESIDUE_ENTRIES);
   localparam int DESC_RESERVE = 4 * (ADMITTED_LINES + 1 + WALKER_DEPTH + SPLITTER_DEPTH) + 4 + 2;
-
   // the front fifo takes four descriptors a cycle and writes one to the queue, so it grows by three
   // at most, until the last line to leave the line fifo after room was last computed high has passed
-  // the walker input register, the walker and the splitter
+  // the walker input register, the walker and the splitter. With the queue it also holds 90 waiting
+  // descriptors above the reserve of the two at every size. It is rounded up to a multiple of four.
   localparam int FRONT_RESERVE = 3 * (ADMITTED_LINES + 1 + WALKER_DEPTH + SPLITTER_DEPTH);
-  localparam int FRONT_DEPTH = (FRONT_ROOM + FRONT_RESERVE + 3) / 4 * 4;
+  localparam int FRONT_DEPTH = ((FRONT_ROOM + FRONT_RESERVE > DESC_RESERVE + 90 - QUEUE_DEPTH
+                                 ? FRONT_ROOM + FRONT_RESERVE : DESC_RESERVE + 90 - QUEUE_DEPTH) + 3) / 4 * 4;
   localparam int FRONT_W = $clog2(FRONT_DEPTH);
 
   // a buffer transferred on buf_ reaches the waiting count two cycles later, and buf_tready falls two
@@ -215,30 +215,30 @@ module rge_outq
     end
   end
 
-  // run records
-  // the new runs of a cycle take consecutive entries, so each bank takes one write
+  // run records: a cycle's new runs take consecutive entries, one a bank. A table of a power of two
+  // entries wraps by itself, and the indices of any other wrap at RUN_ENTRIES (g_run_wrap, at the end).
   logic [47:0]        run_record [RUN_ENTRIES];
-  logic [6:0]         run_tail;
-  logic [6:0]         run_head;
-  logic [7:0]         run_used;
-  logic [7:0]         run_used_next;
-  logic [7:0]         run_claimed;
-  logic [6:0]         run_index [2];
+  logic [RUN_W-1:0]   run_tail;
+  logic [RUN_W-1:0]   run_head;
+  logic [RUN_W:0]     run_used;
+  logic [RUN_W:0]     run_used_next;
+  logic [RUN_W:0]     run_claimed;
+  logic [RUN_W-1:0]   run_index [2];
   logic [47:0]        record_in [2];
   logic [1:0]         record_write;
-  logic [5:0]         record_row [2];
+  logic [RUN_W-2:0]   record_row [2];
   logic               run_taken;
-
   assign run_index[0] = run_tail;
-  assign run_index[1] = run_tail + 7'(run_new[0]);
-
+  if (RUN_ENTRIES == 2 ** RUN_W) begin : g_run_index
+    assign run_index[1] = run_tail + RUN_W'(run_new[0]);
+  end
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       record_in[b] = run_new[0] && run_index[0][0] == 1'(b) ? line_record[0] : line_record[1];
       record_write[b] = (run_new[0] && run_index[0][0] == 1'(b))
                         || (run_new[1] && run_index[1][0] == 1'(b));
-      record_row[b] = run_new[0] && run_index[0][0] == 1'(b) ? run_index[0][6:1]
-                                                              : run_index[1][6:1];
+      record_row[b] = run_new[0] && run_index[0][0] == 1'(b) ? run_index[0][RUN_W-1:1]
+                                                              : run_index[1][RUN_W-1:1];
     end
   end
 
@@ -248,7 +248,7 @@ module rge_outq
 
     rge_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((record_write[i % 2] && record_row[i % 2] == 6'(i / 2)) || rst),
+      .enable     ((record_write[i % 2] && record_row[i % 2] == (RUN_W - 1)'(i / 2)) || rst),
       .test_enable(test_enable),
       .gated_clk  (run_clk)
     );
@@ -260,23 +260,23 @@ module rge_outq
     assign run_record[i] = stored;
   end
 
-  assign run_used_next = run_used + 8'(run_new[0]) + 8'(run_new[1]) - 8'(run_taken);
+  assign run_used_next = run_used + (RUN_W + 1)'(run_new[0]) + (RUN_W + 1)'(run_new[1]) - (RUN_W + 1)'(run_taken);
 
   // room leaves out the run freed in this cycle, which keeps the metadata read by read_count off its path
-  assign run_claimed = run_used + 8'(run_new[0]) + 8'(run_new[1]);
-
+  assign run_claimed = run_used + (RUN_W + 1)'(run_new[0]) + (RUN_W + 1)'(run_new[1]);
+  if (RUN_ENTRIES == 2 ** RUN_W) begin : g_run_step
   always_ff @(posedge clk) begin
     if (rst) begin
       run_tail <= '0;
       run_head <= '0;
       run_used <= '0;
     end else begin
-      run_tail <= run_tail + 7'(run_new[0]) + 7'(run_new[1]);
-      run_head <= run_head + 7'(run_taken);
+      run_tail <= run_tail + RUN_W'(run_new[0]) + RUN_W'(run_new[1]);
+      run_head <= run_head + RUN_W'(run_taken);
       run_used <= run_used_next;
     end
   end
-
+  end
   // staging writes
   // line i is in macro i mod 4 at row i / 4, so the two lines of a cycle never share a macro,
   // and a reader one or two lines behind the writer never meets it.
@@ -1044,6 +1044,29 @@ module rge_outq
               && 32'(front_count_next) <= FRONT_ROOM
               && 32'(front_count_next) + 32'(queue_fill_next) + DESC_RESERVE
                  <= QUEUE_DEPTH + FRONT_DEPTH;
+    end
+  end
+
+  // the run table's indices when RUN_ENTRIES is not a power of two: an index moved on past the last
+  // entry goes on from entry 0
+  if (RUN_ENTRIES != 2 ** RUN_W) begin : g_run_wrap
+    function automatic logic [RUN_W-1:0] run_step(logic [RUN_W-1:0] index, logic [1:0] count);
+      return 32'(index) + 32'(count) >= RUN_ENTRIES ? RUN_W'(32'(index) + 32'(count) - RUN_ENTRIES)
+                                                    : index + RUN_W'(count);
+    endfunction
+
+    assign run_index[1] = run_step(run_tail, 2'(run_new[0]));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        run_tail <= '0;
+        run_head <= '0;
+        run_used <= '0;
+      end else begin
+        run_tail <= run_step(run_tail, 2'(run_new[0]) + 2'(run_new[1]));
+        run_head <= run_step(run_head, 2'(run_taken));
+        run_used <= run_used_next;
+      end
     end
   end
 

@@ -81,6 +81,7 @@ module rge_bench #(
   bit      desc_hold;
   bit      cred_hold;
   bit      stop_traffic;
+  bit      rx_stop;
   int      mixers_running;
 
   // monitor state
@@ -178,7 +179,7 @@ module rge_bench #(
       if (rx_tvalid && rx_tready)
         note_write_data(rx_queue.pop_front());
       if (!rx_tvalid || rx_tready) begin
-        if (rx_queue.size() > 0 && $urandom_range(99) >= rx_idle_percent) begin
+        if (rx_queue.size() > 0 && !rx_stop && $urandom_range(99) >= rx_idle_percent) begin
           rx_tdata <= rx_queue[0].data;
           rx_tkeep <= rx_queue[0].keep;
           rx_tlast <= rx_queue[0].last;
@@ -488,6 +489,7 @@ module rge_bench #(
     desc_hold = 0;
     cred_hold = 0;
     stop_traffic = 0;
+    rx_stop = 0;
     accepted_beats = 0;
     measure_from = -1;
     measure_to = -1;
@@ -1648,7 +1650,8 @@ module rge_bench #(
   endtask
 
   // two pages of staging, less the reserve that admission keeps for records in flight
-  localparam int STAGING_LINES_REQUIRED = 256 - (2 * 42 + 2);
+  // (Specification, Size: 2 x RESIDUE_ENTRIES + 78 lines)
+  localparam int STAGING_LINES_REQUIRED = 256 - (2 * ENTRIES + 78);
 
   task automatic test_staging_full();
     localparam int FRAGMENT = 1000;
@@ -1723,6 +1726,77 @@ module rge_bench #(
         send(sources[c].next(40));
         pace(64);
       end
+    finish_run();
+  endtask
+
+  // Interface, Staging capacity: the mean of the host lines held in six rounds of the two-connection
+  // interleaved stream, at every accepted size
+  localparam int STAGING_INTERLEAVED_REQUIRED = 68;
+
+  // Connections 80 and 81 on slots 0 and 1 alternate 40-byte fragments (DataOffset 24, two beats) of
+  // WRITEs of 1,000 to 4,000 bytes at odd file offsets, back to back, so that every host line starts a
+  // run. In each of six rounds pay_tready is held low after 300 to 600 cycles of traffic, the input
+  // stops once rx_tready has been low for 300 cycles in a row (the beat on rx_ stays valid), pay_tready
+  // rises 50 cycles later, and the host lines that then leave on pay_ are the lines held. Traffic
+  // resumes once pay_ has been idle for 100 cycles.
+  task automatic test_staging_interleaved();
+    fragment_source sources[2];
+    int held[6];
+    int total;
+    int lowest;
+    longint traffic_end;
+    longint beats_before;
+    int idle;
+    bit [63:0] words[$];
+    bring_up();
+    words.push_back(enable_word(80, 0, 255));
+    words.push_back(enable_word(81, 1, 255));
+    configure(words);
+    drain();
+    settle();
+    total = 0;
+    lowest = 1 << 30;
+    for (int round = 0; round < 6; round++) begin
+      traffic_end = cycle + $urandom_range(300, 600);
+      while (rx_stalled < 300) begin
+        if (cycle >= traffic_end)
+          pay_hold = 1;
+        if (rx_queue.size() < 8) begin
+          for (int c = 0; c < 2; c++) begin
+            if (!pending(sources[c]))
+              sources[c] = source_for(80 + c, write_message($urandom_range(1000, 4000), odd_offset()));
+            send(sources[c].next(40));
+          end
+        end else begin
+          @(posedge tick);
+        end
+      end
+      rx_stop = 1;
+      wait_cycles(50);
+      beats_before = board.payload_beats;
+      pay_hold = 0;
+      idle = 0;
+      while (idle < 100) begin
+        longint seen = board.payload_beats;
+        @(posedge tick);
+        idle = board.payload_beats == seen ? idle + 1 : 0;
+      end
+      held[round] = int'(board.payload_beats - beats_before);
+      total += held[round];
+      if (held[round] < lowest)
+        lowest = held[round];
+      $display("staging_interleaved: round %0d, %0d host lines held", round, held[round]);
+      rx_stop = 0;
+    end
+    $display("staging_interleaved: %.1f host lines held on average over six rounds, lowest %0d, at least %0d required",
+             total / 6.0, lowest, STAGING_INTERLEAVED_REQUIRED);
+    $display("FIGURE staging_lines_interleaved_mean %.1f", total / 6.0);
+    if (total < 6 * STAGING_INTERLEAVED_REQUIRED)
+      shortfall = $sformatf("%.1f host lines held on average in the interleaved stream, at least %0d required",
+                            total / 6.0, STAGING_INTERLEAVED_REQUIRED);
+    for (int c = 0; c < 2; c++)
+      while (pending(sources[c]))
+        send(sources[c].next(40));
     finish_run();
   endtask
 
@@ -2359,6 +2433,7 @@ module rge_bench #(
         "power_virus": test_power_virus();
         "short_fragments": test_short_fragments();
         "staging_full": test_staging_full();
+        "staging_interleaved": test_staging_interleaved();
         "descriptor_density": test_descriptor_density(1, 2500);
         "descriptor_triples": test_descriptor_density(0, 1000);
         "post_prefetch": test_post_prefetch();

@@ -19,9 +19,10 @@ for entries in 8 12; do
       status=1
       continue
     }
-  "$build/entries_$entries/Vrge_residue_tb" +test=spill+closing_bursts +period_ns=0.943 \
+  "$build/entries_$entries/Vrge_residue_tb" +test=spill+closing_bursts+staging_full+staging_interleaved +period_ns=0.943 \
     > "$build/entries_$entries.log" 2>&1 || true
-  grep '^closing_bursts: rx_tready low in .* of ' "$build/entries_$entries.log" | sed "s/^/RESIDUE_ENTRIES=$entries: /" || true
+  grep -e '^closing_bursts: rx_tready low in .* of ' -e '^FIGURE staging_lines' "$build/entries_$entries.log" |
+    sed "s/^/RESIDUE_ENTRIES=$entries: /" || true
   if grep -v '^- ' "$build/entries_$entries.log" | tail -n 1 | grep -qx 'BENCH PASS' &&
      ! grep -q 'BENCH FAIL' "$build/entries_$entries.log"; then
     echo "RESIDUE_ENTRIES=$entries: pass"
