@@ -203,14 +203,16 @@ and the changed specification. The fixes of T2 and T3 are made and their runs pa
        connection, so each one starts a run. ``outq_room`` falls once 43 runs wait, and after 100 cycles of
        ``rx_tready`` low 64 lines were staged (52 runs) and 5 read ahead. That is half a page, against the two
        pages of the requirements and the 199 lines that ``staging_full`` holds with long runs. In this traffic
-       no more than 128 lines can ever be staged.
+       no more than ``RUN_ENTRIES`` lines (128 at the default) can ever be staged.
      - Key the table by page instead of by run. A page entry holds the frame, and each line keeps its line in
        the page (7 bits) with its flags, so interleaved connections take one entry per open page and admission
        counts pages, two a record. Otherwise Specification, section Staging, and Interface must give 42
        waiting lines as the capacity for interleaved traffic.
      - Bench run ``staging_full`` measures the two-connection stream beside the long one (72 and 199 lines on
-       commit 3c70e68), and Interface, section Staging capacity, states both figures. The table is still keyed
-       by run, so the 170 lines are not reached with interleaved connections
+       commit 3c70e68), and Interface, section Staging capacity, states both figures. Since commit 9d5f17a the
+       run table has 42 entries above its reserve at every size, and ``staging_interleaved`` holds the
+       two-connection stream to a mean of at least 68 lines at 4, 8 and 12. The table is still keyed by run, so
+       the 170 lines are not reached with interleaved connections
      - open, stated as a figure
    * - T2
      - moderate

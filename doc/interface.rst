@@ -536,18 +536,33 @@ Staging capacity
 While ``pay_tready`` is low, receive beats are still accepted as long as the payload staging and its run table
 have room, and ``rx_tready`` falls once either is full. The number of host lines held by then depends on how the
 lines of different connections interleave, because each run of consecutive host lines of one page takes one
-entry of the 128-run table. The bench run ``staging_full`` measures two streams on the RTL of commit 3c70e68.
+entry of the run table. The run table has 42 entries more than the reserve that admission keeps in it (128 at the
+default), so the interleaved figure holds at every size. The staging buffer keeps its 256 lines while its
+line reserve grows with ``RESIDUE_ENTRIES`` (Specification, Size), so the one-connection figure falls at 8 and 12.
+The bench runs ``staging_full`` and ``staging_interleaved`` measure the streams at the default, and the
+residue-size simulation (``make residue``) at 8 and 12, on the RTL of commit 9d5f17a.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 16 16 16
 
-   * - Stream while ``pay_tready`` is low
-     - Host lines held
-   * - One connection, WRITE data in long runs
+   * - Stream while ``pay_tready`` is low, ``RESIDUE_ENTRIES``
+     - 4 (default)
+     - 8
+     - 12
+   * - One connection, WRITE data in long runs (``staging_full``, at least 256 less the line reserve)
      - 199
-   * - Two connections alternating 40-byte WRITE fragments at odd file offsets (every host line starts a run)
+     - 189
+     - 183
+   * - Two connections alternating 40-byte WRITE fragments at odd file offsets (every host line starts a run),
+       held low from reset (``staging_full``)
      - 72
+     - 71
+     - 70
+   * - The same stream, mean of six stalls during traffic (``staging_interleaved``), at least 68
+     - 74.2
+     - 74.5
+     - 72.7
 
 Once ``pay_tready`` rises, a read of the staging wins over a write to the same macro, so staged lines drain
 while traffic goes on. In the bench run ``backpressure``, eight connections with fragments of one or two host

@@ -145,7 +145,8 @@ high, the memory sweep was over, no configuration packet was held and no configu
        reset
    * - ``outq_room``
      - ``rge_outq``
-     - Staging buffer (256 lines) and its run table (128 runs), descriptor front FIFO (116 at the default) and queue (128)
+     - Staging buffer (256 lines) and its run table (128 runs at the default), descriptor front FIFO (116 at the default)
+       and queue (128)
    * - ``credit_room``
      - ``rge_credit``
      - Credit return queue (16 entries and a two-entry skid)
@@ -719,7 +720,7 @@ line starts a run, which costs an entry but never gives a wrong address.
      - Starts a run, ends at lane 31, continues the burst
      - 3
    * - Run table
-     - 128
+     - 128 at the default (Size)
      - Host line address of the run's first line (frame and line in the page), first line starts at lane 0
      - 48
 
@@ -804,11 +805,14 @@ of these hold:
      - 4 x 37 + 4 + 2 = 154 descriptors
      - 244 entries
 
-The table gives the default. Size gives the reserves and the front FIFO for other values of ``RESIDUE_ENTRIES``,
-and the staging buffer, the run table and the queue keep their sizes. The two added in the line and run reserves
-cover the lines of the cycle in which the room register is still high. At the default ``outq_room`` therefore falls
-once more than 170 lines or more than 42 runs wait to be read. The run table limits the staging when lines of many
-pages interleave. With a run on every line, at most 42 lines wait when the room falls, and at most 128 are staged.
+The table gives the default. Size gives the reserves, the run table and the front FIFO for other values of
+``RESIDUE_ENTRIES``. The staging buffer and the queue keep their sizes. The run table has 42 entries more than its
+reserve at every size (``RUN_ENTRIES``), so the runs that can wait do not shrink as the reserve grows. A table whose
+size is not a power of two, as at 8 and 12, wraps its indices at ``RUN_ENTRIES``. The two added in the line and run
+reserves cover the lines of the cycle in which the room register is still high. ``outq_room`` therefore falls once
+more than 42 runs wait to be read, or more lines than 256 less the line reserve (170 at the default, 162 at 8 and
+154 at 12). The run table limits the staging when lines of many pages interleave. With a run on every line, at
+most 42 lines wait when the room falls, and at most ``RUN_ENTRIES`` are staged.
 
 The descriptor reserves are counted in cycles, because a record's descriptors arrive in its own cycle. Let cycle t
 be the last cycle in which ``outq_room`` is computed high. The last line that leaves the line FIFO does so by cycle
@@ -830,8 +834,11 @@ t + ``ADMITTED_LINES`` - 1 (see Lines behind the line FIFO) and reaches ``rge_ou
 At most four descriptors arrive in a cycle, and the FIFO writes one to the queue in every cycle in which the queue
 has room, so the FIFO grows by at most three a cycle and ``FRONT_RESERVE`` is 3 x 37 = 111 at the default. Cycle t
 is among those cycles, and its descriptors are already counted in the fill that the room compares, which leaves one
-cycle of margin. The FIFO holds 5 + ``FRONT_RESERVE`` entries, rounded up to a multiple of four so that the banks
-stay apart at the wrap, 116 at the default. The FIFO writes its first descriptor to the queue in the cycle after
+cycle of margin. The FIFO holds the larger of 5 + ``FRONT_RESERVE`` and the descriptor reserve of the FIFO and queue
+together + 90 - 128, rounded up to a multiple of four so that the banks stay apart at the wrap: 116 at the default,
+where the two are equal. The second keeps room for 90 waiting descriptors in the FIFO and the queue above their
+reserve at every size, because that reserve grows by four descriptors for each step of ``RESIDUE_ENTRIES`` and
+``FRONT_RESERVE`` by three. The FIFO writes its first descriptor to the queue in the cycle after
 they arrive, so the room stays high while the records of any n consecutive cycles bring at most n + 4 descriptors.
 Five held descriptors let a record of four follow one of two, or records of two come in four cycles in a row,
 without a stall. At most 4 x 37 = 148 descriptors arrive from cycle t on at the default, and the reserve of the
@@ -1171,7 +1178,7 @@ reach the enable logic. The table counts the gates of the default configuration.
        which they count
    * - ``rge_outq``
      - 297
-     - Each of the 128 run table entries, the line flags in 32 groups of eight lines (24 flops), tail of the
+     - Each of the run table entries (128 at the default), the line flags in 32 groups of eight lines (24 flops), tail of the
        newest line, reader position with the macro select copies and the read count, frame of a run's first
        line, waiting line, deferred staging line, each of the 5 spare entries of the ``pay_`` skid, ``pay_`` output register, each
        of the 116 descriptor front FIFO entries, the head select copies of the front FIFO, each of the 8 entries of the ``desc_`` skid, ``desc_`` output
@@ -1561,9 +1568,12 @@ Size
 ``RESIDUE_ENTRIES`` sets the number of connections that can hold a partial line without a spill. It is 4 by
 default, and values from 4 to 12 are accepted. The residue cache and the carry cache each have
 ``RESIDUE_ENTRIES`` + 1 entries. Each of them can close a message with two lines in one beat, so the line FIFO
-and every reserve counted in lines behind it grow with the parameter (see Admission). The staging buffer, the
-run table, the descriptor queue and the macros keep their sizes. Of the accepted values, 4 comes nearest to the
-planned 50,000 logic cells.
+and every reserve counted in lines behind it grow with the parameter (see Admission). The run table grows with its
+reserve, and the descriptor front FIFO with the reserve of the FIFO and the queue, so that 42 runs and 90
+descriptors can wait before ``outq_room`` falls at every size (Descriptor queue). The staging buffer, the descriptor
+queue and the macros keep their sizes, so the host lines that wait before the room falls shrink by the growth of the
+line reserve (Interface, Staging capacity). Of the accepted values, 4 comes nearest to the planned 50,000 logic
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -1593,16 +1603,21 @@ planned 50,000 logic cells.
      - 32
      - 36
      - 40
-   * - ``FRONT_RESERVE`` (3 x ``RESIDUE_ENTRIES`` + 99) and the front FIFO
+   * - Run table, ``RUN_ENTRIES`` (2 x ``RESIDUE_ENTRIES`` + 120)
+     - 128
+     - 136
+     - 144
+   * - ``FRONT_RESERVE`` (3 x ``RESIDUE_ENTRIES`` + 99) and the front FIFO (4 x ``RESIDUE_ENTRIES`` + 100)
      - 111 and 116
-     - 123 and 128
-     - 135 and 140
+     - 123 and 132
+     - 135 and 148
    * - Descriptor reserve of the front FIFO and queue (4 x ``RESIDUE_ENTRIES`` + 138)
      - 154
      - 170
      - 186
 
-The other values follow from the same expressions, the front FIFO rounded up to a multiple of four.
+The other values follow from the same expressions. At every accepted size the front FIFO is set by the room for
+90 waiting descriptors, which is already a multiple of four.
 
 The size check counts logic cells at flow synthesis, buffers and ties left out, and allows 1.5 times the
 planned 110,000, so 165,000. Synthesis of the RTL after the rate fixes of the ``desc_`` skid, the line FIFO, the
@@ -1773,7 +1788,7 @@ cycles in which ``rx_tready`` was low while a beat was offered.
 
 Sign-off allows at most twelve runs. The bench has these: ``workload``, ``power_virus``,
 ``short_fragments+bad_buffer_rate+error_rate+descriptor_bursts+page_bursts+line_fifo_bursts+walker_buffer_bursts+context_slot_rate+closing_bursts``,
-``staging_full``,
+``staging_full+staging_interleaved``,
 ``descriptor_density``, ``post_prefetch+descriptor_triples``, ``walker_buffer_reserve``,
 ``spill+context``, ``backpressure+post_empty``, ``credits+errors+config``, ``chains+reset`` and ``random``
 at seed 1.
@@ -1859,12 +1874,23 @@ at seed 1.
      - ``pay_tready`` is held low from reset while four connections offer WRITEs of 16,000 bytes in fragments of
        1,000 bytes, until ``rx_tready`` has been low for 100 cycles with a beat offered. The host lines of the
        WRITE data accepted by then, held in staging, the carry cache and the ``pay_`` skid, must number at least
-       170, and are printed as ``FIGURE staging_lines_long``. That is what admission lets in with the two pages
-       (256 lines) that the requirements ask for, less the reserve of 86 lines given under Descriptor queue.
-       ``pay_tready`` is then released and every byte and descriptor is checked. The measurement is repeated
-       from a new reset with the ``short_fragments`` stream, in which every host line starts a run, and its lines
-       are printed as ``FIGURE staging_lines_interleaved``. The run table limits that figure (Design review,
-       row T1), so it has no bound, but every byte and descriptor is checked as before.
+       256 less the line reserve of Size (170 at the default, 162 at 8 and 154 at 12), and are printed as
+       ``FIGURE staging_lines_long``. That is what admission lets in with the two pages (256 lines) that the
+       requirements ask for, less the reserve given under Descriptor queue. ``pay_tready`` is then released and
+       every byte and descriptor is checked. The measurement is repeated from a new reset with the
+       ``short_fragments`` stream, in which every host line starts a run, and its lines are printed as
+       ``FIGURE staging_lines_interleaved``. The run table limits that figure (Design review, row T1), and
+       ``staging_interleaved`` holds its bound, but every byte and descriptor is checked here as well.
+   * - ``staging_interleaved``
+     - Connections 80 and 81 on slots 0 and 1, with 255 credits, alternate back to back fragments of 40 bytes of
+       message data (DataOffset 24, two beats) of WRITEs of 1,000 to 4,000 bytes with DataOffset 112 at odd file
+       offsets, so every host line starts a run. In each of six rounds ``pay_tready`` is held low after 300 to
+       600 cycles of traffic, the input stops once ``rx_tready`` has been low for 300 cycles in a row (the beat
+       on ``rx_`` stays valid), ``pay_tready`` rises 50 cycles later, and the host lines that then leave on
+       ``pay_`` are counted. Traffic resumes once ``pay_`` has been idle for 100 cycles. The mean of the six
+       rounds, printed as ``FIGURE staging_lines_interleaved_mean``, must be at least 68 (Interface, Staging
+       capacity), and every byte and descriptor is checked. It runs in the bench and in the residue-size
+       simulation at 8 and 12.
    * - ``descriptor_density``
      - Each message is a 72-byte command and an 8-byte WRITE whose header lies in lane 8, so that the last line
        holds the end of the WRITE fields and data across a page boundary and gives ``CMD``, ``WRITE`` and two
@@ -1938,7 +1964,7 @@ at seed 1.
 
 The bench does not override parameters, so it runs at the default ``RESIDUE_ENTRIES`` of 4. A separate
 residue-size simulation (``tests/run_residue.sh``, ``make residue``) builds the block with ``RESIDUE_ENTRIES`` of
-8 and of 12 and runs the ``spill`` traffic and ``closing_bursts`` on each.
+8 and of 12 and runs ``spill``, ``closing_bursts``, ``staging_full`` and ``staging_interleaved`` on each.
 
 Admission streams
 ~~~~~~~~~~~~~~~~~
@@ -2014,11 +2040,13 @@ FIFO of ``rge_outq``, and then the bench scenario ``descriptor_density``. All of
 Results
 ~~~~~~~
 
-The figures below are from the RTL of commit 2e82078, whose line FIFO and reserves follow ``RESIDUE_ENTRIES``,
-with the bench of commit 3cc6f9d, which adds ``closing_bursts``. The sign-off function checks ran as ``signoff
-run signoff/rge.toml --only lock,design,size,bench,coverage,mutants``, and the admission streams and residue sizes
-as ``make admission`` and ``make residue``. At the default size the RTL synthesizes to the netlist of commit
-3c70e68, so synthesis is run 11's.
+The figures below are from the RTL and bench of commit 9d5f17a, which sizes the run table and the descriptor front
+FIFO from their reserves and adds ``staging_interleaved``, unless a row names commit 3cc6f9d (the bench that adds
+``closing_bursts``, on the RTL of commit 2e82078). On commit 9d5f17a the sign-off function checks ran as
+``signoff run signoff/rge.toml --only lock,design,size,bench,coverage,mutants`` and the residue sizes as ``make
+residue``, both inside a clean checkout's ``.ci/run``; the admission streams (``make admission``) ran on commit
+3cc6f9d and not since. At the default size the RTL synthesizes to the netlist of commit 3c70e68 (the same
+``synth.v``, sha256 2b866952), so synthesis is run 11's.
 
 .. list-table::
    :header-rows: 1
@@ -2037,9 +2065,10 @@ as ``make admission`` and ``make residue``. At the default size the RTL synthesi
      - ``FIGURE rx_gbps`` 271.47, at least 268 required
      - pass
    * - Staging capacity
-     - bench ``staging_full``
+     - bench ``staging_full`` and ``staging_interleaved``
      - 199 host lines held with ``pay_tready`` low for one connection, at least 170 required; 72 for two
-       interleaved connections (design review row T1, a stated figure)
+       interleaved connections (design review row T1, a stated figure), and a mean of 74.2 over the six stalls
+       of ``staging_interleaved``, at least 68 required
      - pass
    * - Staging drain
      - bench ``backpressure``
@@ -2059,7 +2088,7 @@ as ``make admission`` and ``make residue``. At the default size the RTL synthesi
      - 0 cycles with ``buf_tready`` or ``rx_tready`` low in each; on commit 1cc5052 76, 528, 234, 144, 396,
        564 and 791 for the first seven
      - pass
-   * - Admission streams
+   * - Admission streams (commit 3cc6f9d)
      - ``make admission``
      - every stream and the bench scenario ``descriptor_density`` pass. On the frozen RTL density overflowed
        the splitter queue (10 of 8), bad buffer gave 330 errors for 400 and drain kept 45 lines staged
@@ -2074,14 +2103,19 @@ as ``make admission`` and ``make residue``. At the default size the RTL synthesi
      - pass
    * - Residue size
      - ``tests/run_residue.sh``
-     - ``RESIDUE_ENTRIES`` 8 and 12 pass, ``closing_bursts`` with no cycle of ``rx_tready`` low
+     - ``RESIDUE_ENTRIES`` 8 and 12 pass: ``closing_bursts`` with no cycle of ``rx_tready`` low; ``staging_full``
+       189 and 183 lines for one connection (at least 162 and 154); ``staging_interleaved`` a mean of 74.5 and
+       72.7 lines (at least 68), where the RTL before commit 9d5f17a gave 63.0 and 54.2
      - pass
    * - Logic cells
      - flow synthesis, run 11, and ``signoff --only size``
      - 164,288 (56,029 flops, 479 clock gates), at most 165,000
      - pass
 
-Three mutants survive the mutants run on commit 2e82078, as they did on commit 3c70e68. Two are in the walker's write buffer: the clock gate
+Coverage and mutants are measured at the default size, where the run table's index wrap at ``RUN_ENTRIES``
+(``g_run_wrap``) is switched off by its constant; only the residue-size simulation at 8 and 12 runs it, and no
+coverage figure or mutant covers it. Three mutants survive the mutants run on commit 9d5f17a, as they did on commits
+2e82078 and 3c70e68. Two are in the walker's write buffer: the clock gate
 of entry 29 with its clock stuck at 0, and the pick of entry 26 for context bit 0 (``g_pick[0].column[26]``)
 stuck at 0. An evicted context takes the lowest free entry, so they act only when 30 or 27 contexts wait at
 once. The lines that reach the walker after admission stops come from about ten beats in flight, and a beat

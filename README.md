@@ -15,7 +15,10 @@ that Interface, section Throughput, allows, where it had fallen to 0.8 descripto
 and synthesizes to 164,288 logic cells, against 165,000 allowed. Commit 2e82078 then sized the line FIFO and the
 reserves behind it from `RESIDUE_ENTRIES`, since twelve connections closing in a row had held `rx_tready` low at
 the largest accepted size. At the default size its flow synthesis gives a netlist byte-identical to that of commit
-3c70e68, so the layout below is the layout of both.
+3c70e68, so the layout below is the layout of both. Commit 9d5f17a sized the run table from its reserve (42 runs
+above it at every size) and the descriptor front FIFO from the descriptor reserve (90 descriptors), since at 8 and
+12 the grown reserves had left two interleaved connections fewer host lines with `pay_tready` low. Its default
+flow synthesis is the same file once more (sha256 2b866952), so the layout stands for it too.
 
 Its first layout, run 11 (`runs/layout_run11.rst`), did not route: after the clock tree the front FIFO's box held
 84.5% cell area (run 9: 77.0%), and the detailed router still had 27,889 violations after its sixth iteration, so
@@ -40,15 +43,16 @@ Every layout figure in the table below that names run 10b, 9 or an earlier run i
 threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and left one hold endpoint at FF
 (-1.76 ps) and a router short; it shows what the flow reaches.
 
-Figures below come from commit 3cc6f9d (function checks, `make admission` and `make residue` on the RTL of
-commit 2e82078, whose default netlist is that of commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
+Figures below come from commit 9d5f17a (function checks and `make residue`, in a clean checkout's `.ci/run`),
+commit 3cc6f9d (`make admission` on the RTL of commit 2e82078, whose default netlist, like 9d5f17a's, is that of
+commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
 13 (run 13 with the flow of commit f449140), the first attempt of run 14 (flow of commit 8f09431), run 10b
 (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
 (`runs/layout_run9.rst`), unless a row names another source.
 
 ## RTL freeze
 
-The RTL is frozen again at commit 2e82078. Commit 3c70e68 made the rate mend (the `desc_` skid of 8 entries, a
+The RTL is frozen again at commit 9d5f17a. Commit 3c70e68 made the rate mend (the `desc_` skid of 8 entries, a
 line FIFO of 15, a descriptor front FIFO of 116 with a room of 5, a walker write buffer of 32 and a frame prefetch
 of 42 at the default size) and
 a run count in `outq_room` that leaves the run freed in the cycle out, which took the line metadata select off
@@ -59,7 +63,12 @@ counted in lines behind it from `RESIDUE_ENTRIES`, so that at 8 and 12 the conne
 can close in a row: `closing_bursts` held `rx_tready` low in 272 and 396 cycles at 8 and 12 before it and in none
 after it, and `POST_RESERVE` is now 2 x `RESIDUE_ENTRIES` + 78 (86 at the default, Interface and Integration).
 The synthesized netlist of the default configuration did not change (sha256 2b866952, the same file as run 12's
-`synth.v`). A sustained stream of slot changes on one context RAM, which met every condition that
+`synth.v`). Commit 9d5f17a makes the run table `RUN_RESERVE` + 42 entries (128, 136 and 144 at 4, 8 and 12; a
+table whose size is not a power of two wraps its indices at its size) and the descriptor front FIFO 4 x
+`RESIDUE_ENTRIES` + 100 entries (116, 132 and 148), so that 42 runs and 90 descriptors can wait before
+`outq_room` falls at every size. `staging_interleaved` fails on the RTL before it at 8 and 12 (mean 63.0 and 54.2
+host lines, at least 68 required) and passes after it (74.5 and 72.7); the default netlist is again sha256
+2b866952. A sustained stream of slot changes on one context RAM, which met every condition that
 Interface then stated, held `rx_tready` low in 1,000 of 3,121 cycles: the two single-port context RAMs take a
 read and a write for each slot change. Interface, Throughput, now states that limit, Specification, Rate limit of
 the context RAMs, derives it, and `context_slot_rate` holds a stream at it. The freezes before were commit
@@ -77,12 +86,12 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 | Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (after the tree's repair on the placement estimate: run 13 +1.70 ps with 4,637 hold buffers, run 12 +1.63 ps with 10,168); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | run 12 (tree before repair): spread 35.2 ps at FF, worst slew 47.0 ps at TT; run 11: 36.2 ps and 43.4 ps | run 12, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | 3c70e68, bench | met |
-| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts`, `context_slot_rate` and `closing_bursts` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `closing_bursts` at `RESIDUE_ENTRIES` 8 and 12 in `make residue`: 0 and 0 (272 and 396 on a199a4f); `make admission` passes every stream | 3cc6f9d's bench on 2e82078 | met |
-| Testbench | every run passes | 12 runs, 16 of 16 items | 3cc6f9d's bench on 2e82078 | met |
-| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches | 3cc6f9d's bench on 2e82078 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | 3cc6f9d's bench on 2e82078 | met |
+| One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts`, `context_slot_rate` and `closing_bursts` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `closing_bursts` at `RESIDUE_ENTRIES` 8 and 12 in `make residue`: 0 and 0 (272 and 396 on a199a4f); `make admission` passes every stream (3cc6f9d) | 9d5f17a's bench and `make residue`; `make admission` 3cc6f9d | met |
+| Testbench | every run passes | 12 runs, 16 of 16 items | 9d5f17a | met |
+| Coverage | 90% of lines and branches | 99.7% of lines, 98.6% of branches (default size; the run table's wrap at 8 and 12 runs only in `make residue`) | 9d5f17a | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%), three survivors listed | 9d5f17a | met |
 | Logic cells at synthesis | at most 165,000 (1.5 times 110,000) | 164,288 (56,029 flops, 479 clock gates) | run 11, 3c70e68, `signoff --only size` | met |
-| Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection, 72 for two interleaved (row T1, stated); drains 112 cycles after a 150-cycle stall | 3c70e68, bench | met, T1 open as a figure |
+| Payload staging | two pages | 199 host lines held with `pay_tready` low for one connection (189 and 183 at `RESIDUE_ENTRIES` 8 and 12, where the line reserve is larger), 72 for two interleaved (row T1, stated; 71 and 70 at 8 and 12); `staging_interleaved`, six stalls during interleaved traffic: mean 74.2, 74.5 and 72.7 lines at 4, 8 and 12, at least 68 (63.0 and 54.2 at 8 and 12 before 9d5f17a); drains 112 cycles after a 150-cycle stall | 9d5f17a, bench and `make residue` | met, T1 open as a figure |
 | Utilization | 56% at the start | 63.31% of synthesized cells, taps and macros in the fixed outline | run 11, floorplan check | listed miss |
 | Outline | fixed at freeze | 313.200 x 209.520 um, die_area_um2 65,621.7 | `scripts/outline.tcl` | fixed |
 | Scan | 16 chains within 5%; chain check and shift simulation on the final netlist | run 12: 16 chains of 3,501 or 3,502 flops (0.03%), the chain check passes on its stitched placement and on run 13's tree, whose scan order follows the gate clones; run 10b: the chain check and the shift simulation passed on its final netlist (Icarus) | runs 12 and 13; run 10b | open for this RTL |
@@ -181,7 +190,7 @@ timing-driven repairs) is most of it, so CI is far from the 20-minute aim. The C
 | `make bumps` | the bump assignment and feed points, compared with the committed copies |
 | `make signoff` | the flow from a clean build, the views, the whole sign-off run and the own checks (hours) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
-| `make residue` | the spill scenario at `RESIDUE_ENTRIES` 8 and 12 |
+| `make residue` | `spill`, `closing_bursts`, `staging_full` and `staging_interleaved` at `RESIDUE_ENTRIES` 8 and 12 |
 | `make admission` | the directed admission streams and the bench's descriptor density scenario |
 | `make ir-before` | IR maps of the final layout with the grid taken back to the base grid |
 | `make views-readback` | the timing models read back in a small top and compared with the flat block |
