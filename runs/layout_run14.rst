@@ -104,7 +104,98 @@ The tree stage (4,568 s, 8 threads, peak 6.0 GB) repeated run 13's figures:
      - -19.20 ps (-1,152.52 ps), +1.70 ps
      - -19.20 ps (-1,152.52 ps), +1.70 ps
 
-At 16:51 UTC the rebuild began the global route stage of run 14 on this tree; it had not finished when this
-record was written, and ``make route`` goes on from it to detailed routing.
+The rebuild's global route stage began at 16:51 UTC on 2026-12-28 and ended with that machine's session during
+its hold repair; its log up to then repeated the first attempt's figures exactly. The tree database stayed in
+the build folder, and the next session ran ``make route`` again from it (20:35 to 22:48 UTC, 7,994 s, peak
+10.6 GB, 8 threads, beside a clean checkout's CI on seven other cores until about 22:40). That stage finished:
 
-Not run on run 14 yet: the rebuild's global route stage (running), detailed routing and everything after it.
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes
+     - Run 14 (rebuild, complete)
+     - Run 13
+   * - Extra rounds, overflow, wire
+     - 9, none, 2,886,258 um (the first attempt's figures)
+     - 6, none, 2,848,240 um
+   * - Demand by layer, M2 to M7
+     - 60.50%, 66.75%, 58.27%, 39.27%, 35.63%, 17.68%; 44.95% of all resources
+     - 41.25% of all resources
+   * - Before repair, setup and hold
+     - -239.06 ps, -30.72 ps
+     - -196.58 ps, -8.62 ps
+   * - Slew repair
+     - 147 buffers on 90 nets, 6 cells resized
+     - not read
+   * - Setup repair
+     - -20.437 ps, 192 endpoints below the margin (StTNS -252.0 ps, EnTNS -427.5 ps), worst at
+       ``u_outq.g_run[35].u_gate.u_cell_1/ENA``; as in the first attempt
+     - -21.75 ps, 159 endpoints
+   * - Hold repair (8 ps margin, 10 ps setup guard)
+     - 2,841 endpoints, from -30.72 ps (TNS -386.1 ps); 2,904 buffers; +8.00 ps at its end, 0.4% more area
+     - 2,712 endpoints, 2,712 buffers
+   * - After both repairs: setup (TNS), hold
+     - -29.91 ps (-1,119.43 ps) at ``u_outq.run_head[2]`` D, then ``run_head``, ``run_used`` and the four
+       ``u_frame_gate`` clone enables; hold +2.94 ps
+     - -23.39 ps (-575 ps), hold +0.61 ps
+   * - Hold buffers in the core (tree stage and this stage)
+     - 7,541
+     - 7,349
+   * - Slew at the end
+     - 16 pins above the 320 ps limit, the worst 337.31 ps (-17.31 ps)
+     - not read
+
+The hold buffers took setup from -20.44 ps back to -29.91 ps: the worst paths after them end at the run table's
+head and count registers and at the frame gate's clone enables, all in ``rge_outq``, where the setup repair had
+left the run table's clone enables worst. The incremental route after the hold buffers wrote no congestion report
+of its own, and its overflow was not read.
+
+The same RTL, moved on to commit 9d5f17a (the run table and the descriptor front FIFO sized from their reserves
+at 8 and 12), synthesizes at the default size to the same ``synth.v`` byte for byte (``make synth`` in a
+separate build, compared with ``cmp``; sha256 2b866952), so this layout is the layout of that commit too.
+
+Detailed routing (``flow/detail_route.tcl``, 14 threads) began at 22:48 UTC with the machine alone, after pin
+access (14 min 49 s). The violations after each iteration, read off its log at 01:52 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 14 (elapsed)
+     - Run 10 (converged)
+     - Run 12 (stopped)
+   * - 0
+     - 134,866 (29 min 49 s)
+     - 127,928
+     - 180,115
+   * - 1
+     - 47,713 (31 min 23 s)
+     - 42,091
+     - 81,874
+   * - 2
+     - 48,570 (28 min 42 s)
+     - 39,149
+     -
+   * - 3
+     - 13,280 (17 min 01 s)
+     - 6,551
+     -
+   * - 4
+     - 8,582 (7 min 26 s)
+     - 2,626
+     -
+   * - 5
+     - 6,909 (4 min 47 s)
+     - 1,388
+     -
+   * - 6 to 10
+     - 5,783, 5,250, 4,632, 3,950, 3,123 (5 to 11 min each)
+     - down to 6 at iteration 20
+     - 13,463 at iteration 10
+
+The peak was 45.2 GB. The count falls by 13% to 21% an iteration from iteration 5 on, more slowly than run 10's,
+and in iteration 11 it stood at 2,993 half way through. The route was still running when the session had to
+land, and a stop ends every run, so it ends there without writing ``5_2_route.odb``; which layers and cells hold
+the remaining violations was not read. The global routes (``build/rge/5_1_grt.odb``) stay in the build folder,
+and the next session on this machine starts ``make route`` again, which routes in detail from them (about
+3.5 hours to iteration 11 at this rate, with the machine alone).

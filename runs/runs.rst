@@ -400,6 +400,15 @@ Runs
      - not run
      - 147 slew buffers, 1,164 cells resized by the setup repair
      - layout_run14.rst
+   * - Run 14, rebuild from synthesis on commit 7e09e88's flow (same netlist as commit 9d5f17a at the default size)
+     - global routing (``5_1_grt.odb``), 7,994 s; detailed routing reached iteration 11 and was ended by the session's stop
+     - -20.44 after the setup repair; **-29.91** on the global routes after the hold repair (``u_outq.run_head[2]``)
+     - -1,119.43 on the global routes
+     - +2.94 on the global routes (2,904 hold buffers, 7,541 in all)
+     - 0 after 9 extra rounds, 44.95% of resources, 2,886,258 um
+     - 3,123 router violations after iteration 10 (134,866 after iteration 0), still falling
+     - 16 pins above the slew limit (worst 337.31 ps)
+     - layout_run14.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------

@@ -34,9 +34,11 @@ resources), 7,349 hold buffers where run 12 had 13,891, and -23.39 ps at SS afte
 hold +0.61 ps. A trial on its tree moved wire from M2 to M4 up to M5 to M7 without overflow, and the flow now holds
 those layer adjustments. Run 14 (`runs/layout_run14.rst`) routes run 13's tree with them: its first global route
 had no overflow after 9 extra rounds and read -20.44 ps after the setup repair, and the workplace stopped during
-its hold repair. The machine was then replaced with an empty build, so run 14 runs again from synthesis with the
-committed flow. Detailed routing, the two ECO rounds, the final stage, the views and sign-off have not run on this
-netlist.
+its hold repair. The machine was then replaced with an empty build, and the rebuild from synthesis repeated runs
+12 and 13 exactly through the tree. Its global route stage finished: no overflow (44.95% of the resources), and
+after the setup repair and 2,904 hold buffers -29.91 ps at SS (TNS -1,119 ps, at the run table's head and count
+registers and the frame gate's clone enables) with hold +2.94 ps. Its detailed route, with the machine alone, fell from 134,866 violations after iteration 0 to 3,123 after iteration 10, more slowly than run 10's (1,388 after iteration 5), and was still running when this session had to land; it restarts from the saved global routes. The two ECO rounds, the final
+stage, the views and sign-off have not run on this netlist.
 
 Every layout figure in the table below that names run 10b, 9 or an earlier run is of the RTL before the mend
 (commit 1cc5052, RTL of commit b2776e1), and none of it has been repeated on commit 3c70e68. Run 10b's ECO by
@@ -46,7 +48,7 @@ threshold voltage swaps met setup at SS on its extracted wires (+4.88 ps) and le
 Figures below come from commit 9d5f17a (function checks and `make residue`, in a clean checkout's `.ci/run`),
 commit 3cc6f9d (`make admission` on the RTL of commit 2e82078, whose default netlist, like 9d5f17a's, is that of
 commit 3c70e68), commit 3c70e68 (synthesis), runs 11, 12 and
-13 (run 13 with the flow of commit f449140), the first attempt of run 14 (flow of commit 8f09431), run 10b
+13 (run 13 with the flow of commit f449140), the first attempt of run 14 (flow of commit 8f09431) and its rebuild (flow of commit 7e09e88, global and detailed routes of this session), run 10b
 (`runs/layout_run10.rst`, flow scripts of commit 16e1b7e for its ECO, its route and the final stage) and run 9
 (`runs/layout_run9.rst`), unless a row names another source.
 
@@ -82,8 +84,8 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock | 943 ps at SS, WNS >= 0 | run 13, not routed: after the tree's repair -19.20 ps, on its global routes after repair -23.39 ps (TNS -575 ps) at the run table's clone enables, hold +0.61 ps; run 12, not routed: placement repair +0.52 ps with ideal clocks, after the tree's repair -19.92 ps on the placement estimate; on its global routes after repair -20.08 ps (TNS -242 ps) at the frame gate's clone enables, hold -0.33 ps; run 11 (not routed): -29.83 ps on its global routes at enables of the run table's gate clones; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | runs 13, 12 and 11; run 10b, 16e1b7e | open for this RTL |
-| Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (after the tree's repair on the placement estimate: run 13 +1.70 ps with 4,637 hold buffers, run 12 +1.63 ps with 10,168); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
+| Core clock | 943 ps at SS, WNS >= 0 | run 14 (rebuild), on its global routes after the setup and hold repairs -29.91 ps (TNS -1,119 ps) at `u_outq.run_head[2]`, after the setup repair alone -20.44 ps; run 13, not routed: after the tree's repair -19.20 ps, on its global routes after repair -23.39 ps (TNS -575 ps) at the run table's clone enables, hold +0.61 ps; run 12, not routed: placement repair +0.52 ps with ideal clocks, after the tree's repair -19.92 ps on the placement estimate; on its global routes after repair -20.08 ps (TNS -242 ps) at the frame gate's clone enables, hold -0.33 ps; run 11 (not routed): -29.83 ps on its global routes at enables of the run table's gate clones; run 10b (RTL before the mend): +4.88 ps at SS on the extracted wires of its final database, and the sign-off slack check passed setup in both modes at SS, TT and FF | runs 14, 13, 12 and 11; run 10b, 16e1b7e | open for this RTL |
+| Hold, both modes, SS, TT and FF | closed | not yet routed on this RTL (run 14 on its global routes +2.94 ps with 7,541 hold buffers; after the tree's repair on the placement estimate: run 13 +1.70 ps with 4,637 hold buffers, run 12 +1.63 ps with 10,168); run 10b: -1.764 ps at FF in both modes at one scan input, +4.1 ps at TT, +12.6 ps at SS | run 10b, 16e1b7e | open |
 | Clock tree | one latency within the specification's 46 ps at FF; slew at most 60 ps at TT | run 12 (tree before repair): spread 35.2 ps at FF, worst slew 47.0 ps at TT; run 11: 36.2 ps and 43.4 ps | run 12, `scripts/clock_report.tcl` | met before repair |
 | Receive throughput (`bench_rx_gbps`) | at least 268 Gb/s | 271.47 Gb/s | 3c70e68, bench | met |
 | One beat a cycle with every output ready (Interface, Throughput) | no `rx_tready` or `buf_tready` low cycle | 0 cycles in each of `bad_buffer_rate`, `error_rate`, `descriptor_bursts`, `page_bursts`, `line_fifo_bursts`, `walker_buffer_bursts`, `context_slot_rate` and `closing_bursts` (on commit 1cc5052: 76, 528, 234, 144, 396, 564 and 791); `closing_bursts` at `RESIDUE_ENTRIES` 8 and 12 in `make residue`: 0 and 0 (272 and 396 on a199a4f); `make admission` passes every stream (3cc6f9d) | 9d5f17a's bench and `make residue`; `make admission` 3cc6f9d | met |
@@ -98,7 +100,7 @@ and the outline was not moved (`floorplan_utilization` in `signoff/pending`).
 | Static IR drop | 2.4% at the virus' power; 3% by rail at 1.25 times | run 9 (an earlier RTL): VSS 3.32% (23.2 mV at `clkmacro_7`, south-west corner), VDD within 2.4%; own check by rail at 1.25 times: VDD 1.81%, VSS 3.57%, maps in `runs/ir_before_*.png` and `runs/ir_after_*.png` | run 9, aa71855 | open |
 | rtl check | pass | passed on a synthesized netlist of the first freeze; not run on a final netlist | `runs/rtl_check.rst` | open |
 | Views read back | within 10 ps | run 10b: setup, hold and latest clock-to-output within 8.41 ps; earliest clock-to-output +33.73 ps at SS, +21.69 at TT, +16.11 at FF (`cred_valid`), which the models do not carry | run 10b, 16e1b7e | open |
-| Routing, DRC, LVS | clean | run 14, first attempt: global routes without overflow after 9 extra rounds (2,886,258 um), stopped in the hold repair; run 13: global routes without overflow (41.25% of the resources), detailed routing not started; run 12: detailed routing stopped with 13,463 violations after iteration 10; run 11: stopped with 27,889 after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | runs 14, 13, 12 and 11; run 10b, 16e1b7e | open |
+| Routing, DRC, LVS | clean | run 14: global routes without overflow after 9 extra rounds (2,886,258 um, 44.95% of the resources), detailed routing at 3,123 violations after iteration 10 and still falling when the session's stop ended it; run 13: global routes without overflow (41.25% of the resources), detailed routing not started; run 12: detailed routing stopped with 13,463 violations after iteration 10; run 11: stopped with 27,889 after iteration 5; run 10b: 4 router violations (2 M3 shorts of `net43022` to VDD, 2 M3 spacings to VSS); sign-off DRC passed, LVS failed on the short | runs 14, 13, 12 and 11; run 10b, 16e1b7e | open |
 | Power | figure | run 9 (an earlier RTL): 176.2 mW on the power virus, 107.1 mW of it in the SRAMs (estimates) | run 9, aa71855 | figure |
 
 ## Open
@@ -113,7 +115,8 @@ Each open item stands in `signoff/pending` with its figure and cause. In short:
   M4 18%) that route without overflow and put M2 to M4 back at run 10's demand, and the flow now holds them.
   Run 14 (`runs/layout_run14.rst`) is global routing of run 13's tree with them, then detailed routing with the
   machine alone. Its first global route was stopped with the workplace during the hold repair, and the machine
-  was replaced with an empty build, so run 14 is being rebuilt from synthesis. The two ECO rounds, the final stage, the views, sign-off and the own checks follow. Levers not yet
+  was replaced with an empty build; the rebuild's global routes have no overflow and read -29.91 ps after the
+  hold repair. Its detailed route fell to 3,123 violations after iteration 10 (run 12: 13,463) and was ended by the session's stop; it runs again from the saved global routes. The two ECO rounds, the final stage, the views, sign-off and the own checks follow. Levers not yet
   tried: the 7,395 ICGx4 gate clones (2,263 um2, most of what the tree stage adds) and a lower placement density.
 - Every layout check of this RTL: setup and hold in both modes, routing, DRC and LVS, the clock tree, static
   drop, power, the views and their read-back, the rtl check, and the own checks on the final netlist. The last
