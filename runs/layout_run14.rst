@@ -239,3 +239,49 @@ ran beside it on cores 8 to 14 and passed in 4,608 s.
 The global routes (``5_1_grt.odb``) were written at 08:59 UTC, too late for the detailed route (about five hours
 to its iteration bound) to reach any iteration before this session had to land, so it was not started. No
 layout picture of these global routes was made in this session.
+
+Third rebuild and saved stages
+------------------------------
+
+The next session found a new machine with an empty build once more. The rebuild to the global routes takes
+over five hours and the detailed route about five more, so no session can take the layout from an empty
+build to its routed database. ``make checkpoint`` and ``make resume`` (``flow/checkpoint.tcl``,
+``flow/resume.tcl``) now save a stage's database in ``runs/checkpoints/STAGE/`` as its DEF, its global routing
+guides (every field of each guide, which the DEF does not carry) and the build's reports and logs, compressed,
+and build it again from the kit's technology and cells. Each saved stage has a ``MANIFEST`` with the source
+database's sha256. A later session goes on from the saved stage with ``make resume STAGE=...`` and, for
+instance, ``make route -o build/rge/5_1_grt.odb``.
+
+``make global-route`` ran every stage again from commit 73ed695 (the flow of commit a4c251f), pinned to cores 0
+to 7 at 8 threads. From 01:13 to 02:51 UTC a clean checkout of commit d3a5cbd ran ``bash .ci/run`` beside it on
+cores 8 to 14 and passed in 5,880 s. This machine's cores are slower: the tree stage, alone from 02:51, took 38%
+longer than in the second rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third rebuild
+     - Second rebuild
+   * - Synthesis
+     - ``synth.v`` sha256 2b866952
+     - the same file
+   * - Floorplan, grid, scan flops
+     - 38 s, 395 s, 164 s, beside CI
+     - 36 s, 254 s, 82 s
+   * - Global placement
+     - 4,062 s, beside CI
+     - 2,973 s
+   * - Placement repair, detailed placement, stitching
+     - 220 s, 65 s, 73 s; ``3_place.odb`` sha256 6a1216c0, ``4_1_stitch.odb`` 00464927
+     - the same two files
+   * - Tree stage
+     - 6,740 s (peak 6.0 GB); 4,637 hold buffers on 3,529 endpoints, TNS -1,152.52 ps; ``4_2_cts.odb`` sha256
+       a3e08a2d
+     - 4,900 s; the same figures and the same file
+
+The tree database is saved in ``runs/checkpoints/4_2_cts`` (2.9 MB). ``make resume`` built it again in 9 s in
+a separate build, and a checkpoint of the rebuilt database gave the same DEF and guide files byte for byte.
+The global route stage started from ``4_2_cts.odb`` at 04:27 UTC on cores 0 to 7, and at 04:34 UTC a second
+copy of the stage started on cores 8 to 14 from the database that ``make resume`` built, so that the two logs
+can be compared.

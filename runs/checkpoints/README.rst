@@ -1,0 +1,19 @@
+Saved stages
+============
+
+Each folder holds one stage's database of the layout, saved by ``make checkpoint STAGE=...``
+(``flow/checkpoint.tcl`` and ``flow/flow.mk``) so that a session on another machine can go on from it. The files
+are generated: the stage's DEF, its global routing guides and the build's reports and logs, each compressed with
+xz, and a ``MANIFEST`` with the source database's sha256, the commit at which it was saved and the files'
+sha256. None of the kit's files is saved; ``make resume STAGE=...`` reads the technology, cells and macros from
+the platform and writes ``build/rge/STAGE.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Source database
+   * - ``4_2_cts``
+     - run 14, third rebuild (``runs/layout_run14.rst``): the tree stage's database
+     - sha256 a3e08a2d

@@ -17,6 +17,9 @@ per network port.
   with no overflow, and reads -29.91 ps at SS (TNS -1,119 ps) with hold +2.94 ps on them. The detailed route of
   these global routes has not run to a database. The ECO rounds, the final stage, the views and sign-off have
   not run on this RTL.
+- The build does not outlive a machine, and no session can take the layout from an empty build through its
+  detailed route, so the layout goes on from saved stages (`runs/checkpoints/`, `make resume`). Run 14's tree
+  database is saved there (`4_2_cts`).
 - The last finished layout is run 10b (`runs/layout_run10.rst`), of commit 1cc5052, whose RTL (commit b2776e1)
   is from before the rate mend. Its sign-off missed hold at FF by 1.76 ps at one scan input, and its LVS failed
   on one short. The table's figures that name run 10b or an earlier run are of that RTL, not of this one.
@@ -136,7 +139,7 @@ a4c251f passed it in 4,608 s. `make admission` (the admission streams and the be
 | `make stitch`, `cts`, `global-route`, `route`, `final`, `gds` | the stages after placement; `make layout` runs them all |
 | `make eco` | the ECO on the detailed route with its extracted parasitics: setup by threshold voltage swaps, judged again on the extracted wires after each pass, useful skew at `outq_room` and at clock gate clones whose enable misses setup, slew and hold repair, the rerouted nets judged on their global routes, and an incremental route (`build/rge/5_3_eco.odb`) |
 | `make eco2` | the same round again on the first's routed database (router violation nets, hold) and its route (`build/rge/5_4_eco2.odb`), which the final stage reads |
-| `make checkpoint STAGE=S`, `make resume STAGE=S` | save the database `build/rge/S.odb` as text in `runs/checkpoints/S/` (its DEF, its global routing guides and the reports written so far, compressed), and build it again from there on another machine; `make route -o build/rge/5_1_grt.odb`, for instance, then goes on from it without the stages before it |
+| `make checkpoint STAGE=S`, `make resume STAGE=S` | save the database `build/rge/S.odb` as text in `runs/checkpoints/S/` (its DEF, its global routing guides and the reports and logs written so far, compressed), and build it again from there on another machine; `make route -o build/rge/5_1_grt.odb`, for instance, then goes on from it without the stages before it |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `check-chains` | floorplan and chain checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/rge/views` |
