@@ -282,6 +282,15 @@ longer than in the second rebuild.
 
 The tree database is saved in ``runs/checkpoints/4_2_cts`` (2.9 MB). ``make resume`` built it again in 9 s in
 a separate build, and a checkpoint of the rebuilt database gave the same DEF and guide files byte for byte.
+Whether the detailed route itself could be split across sessions was tried on the platform's small example
+design (``gcd``, routed in a scratch folder outside the repository, 2 threads): its full route read 63, 9, 8 and
+0 violations after iterations 0 to 3. Saved after iteration 0 and routed again in a new session, the router
+began its schedule again from iteration 0 on the saved wires (13, 13, 13, then 0). The router's single steps
+(``detailed_route -single_step_dr`` and ``drt::step_dr``) in its mode that rips up only around violations
+changed nothing on the saved wires: the router's own check found 11 violations before and after four such
+steps, since a new session starts with no violation markers. So a detailed route is still run to its end in
+one session, as the stage's script says.
+
 The global route stage started from ``4_2_cts.odb`` at 04:27 UTC on cores 0 to 7, and at 04:34 UTC a second
 copy of the stage started on cores 8 to 14 from the database that ``make resume`` built, so that the two logs
 can be compared.
