@@ -252,7 +252,8 @@ check-floorplan-narrowed: $(FLOW_BUILD)/synth.v
 # routing guides; the reports and logs written so far (the scan chain list among them) go with them, all compressed
 # with xz into runs/checkpoints/STAGE/, beside a manifest that names the source database's sha256 and the
 # flow's commit. The kit's technology and cells are not saved: flow/resume.tcl reads them from the
-# platform. Then, for instance:
+# platform. The rebuilt database has the same DEF and guides but not the same order inside, and the tools
+# can give other results from it than from the saved database (runs/checkpoints/README.rst). Then, for instance:
 #   make checkpoint STAGE=5_1_grt         save build/rge/5_1_grt.odb
 #   make resume STAGE=5_1_grt             build build/rge/5_1_grt.odb again from the saved text
 #   make route -o build/rge/5_1_grt.odb   go on from it; -o keeps make from rebuilding the stages before it

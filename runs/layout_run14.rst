@@ -293,4 +293,35 @@ one session, as the stage's script says.
 
 The global route stage started from ``4_2_cts.odb`` at 04:27 UTC on cores 0 to 7, and at 04:34 UTC a second
 copy of the stage started on cores 8 to 14 from the database that ``make resume`` built, so that the two logs
-can be compared.
+can be compared. They differ from the global route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - From the tree stage's own database (third rebuild)
+     - From the database that ``make resume`` built
+   * - Extra rounds, overflow, wire
+     - 9, none, 2,886,258 um (the second rebuild's figures)
+     - 10, none, 2,887,102 um
+   * - Before repair, setup and hold
+     - -239.06 ps, -30.72 ps
+     - -232.47 ps, -22.40 ps
+   * - Slew repair
+     - 147 buffers on 90 nets
+     - 153 buffers on 92 nets
+   * - Setup repair
+     - -20.437 ps, 192 endpoints below the margin
+     - -17.185 ps, 249 endpoints below the margin
+   * - Hold repair
+     - 2,841 endpoints
+     - 2,847 endpoints; the copy was stopped at 07:10 UTC, early in its hold repair, to leave the machine
+       to the stage on cores 0 to 7
+
+So the rebuilt database is the same design as far as its DEF and guides say, byte for byte, but not the same
+input to the tools: the global router, which routes from scratch, took other routes from it. What differs was
+not found; the objects' order and identifiers inside the database, which a DEF does not carry, are the likely
+cause. The clean rebuild, by contrast, has repeated the stages exactly on three machines. A stage that goes on
+from a saved database therefore gives a result of its own, not the one that the build that saved it would have
+given; whether ``make resume`` itself gives the same database each time was not checked beyond the one round
+trip above. The record of each later stage says which database it started from.

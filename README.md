@@ -18,7 +18,10 @@ per network port.
   these global routes has not run to a database. The ECO rounds, the final stage, the views and sign-off have
   not run on this RTL.
 - The build does not outlive a machine, and no session can take the layout from an empty build through its
-  detailed route, so the layout goes on from saved stages (`runs/checkpoints/`, `make resume`). Run 14's tree
+  detailed route, so the layout goes on from saved stages (`runs/checkpoints/`, `make resume`). A stage
+  that goes on from a rebuilt database gives a result of its own: the global routes from the rebuilt tree
+  database differed from those of the tree stage's own database, so a clean build will not repeat such a
+  layout. Run 14's tree
   database is saved there (`4_2_cts`).
 - The last finished layout is run 10b (`runs/layout_run10.rst`), of commit 1cc5052, whose RTL (commit b2776e1)
   is from before the rate mend. Its sign-off missed hold at FF by 1.76 ps at one scan input, and its LVS failed
