@@ -418,6 +418,15 @@ Runs
      - not run
      - placed and stitched databases byte-identical to the first rebuild's
      - layout_run14.rst
+   * - Run 14, third rebuild from synthesis on a new, slower machine (commit a4c251f's flow, same netlist); tree database saved in ``runs/checkpoints/4_2_cts``
+     - global routing, stage running at landing (hold repair); tree stage 6,740 s
+     - -20.44 after the setup repair, as the earlier rebuilds; from the rebuilt saved tree database: -17.19
+     - -1,152.52 after the tree's repair
+     - +1.70 after the tree's repair (4,637 hold buffers)
+     - 0 after 9 extra rounds, 2,886,258 um; from the rebuilt saved tree database: 0 after 10, 2,887,102 um
+     - not run
+     - placed, stitched and tree databases byte-identical to the second rebuild's
+     - layout_run14.rst
 
 Floorplan check on a narrowed channel
 -------------------------------------
@@ -432,12 +441,3 @@ The first placements and the routability-driven trial are recorded in ``place_fi
 ``place_routability.rst``, the clock trees in ``cts_first.rst`` and global and detailed routing in
 ``route_first.rst``. Runs 4 and 5 placed commit e4b7adc's RTL with the scripts of commit e0cfe47, and the figures
 are the flow's own analysis at SS (setup) and FF (hold) with estimated parasitics.
-   * - Run 14, third rebuild from synthesis on a new, slower machine (commit a4c251f's flow, same netlist); tree database saved in ``runs/checkpoints/4_2_cts``
-     - global routing, stage running at landing (hold repair); tree stage 6,740 s
-     - -20.44 after the setup repair, as the earlier rebuilds; from the rebuilt saved tree database: -17.19
-     - -1,152.52 after the tree's repair
-     - +1.70 after the tree's repair (4,637 hold buffers)
-     - 0 after 9 extra rounds, 2,886,258 um; from the rebuilt saved tree database: 0 after 10, 2,887,102 um
-     - not run
-     - placed, stitched and tree databases byte-identical to the second rebuild's
-     - layout_run14.rst
