@@ -325,3 +325,9 @@ cause. The clean rebuild, by contrast, has repeated the stages exactly on three 
 from a saved database therefore gives a result of its own, not the one that the build that saved it would have
 given; whether ``make resume`` itself gives the same database each time was not checked beyond the one round
 trip above. The record of each later stage says which database it started from.
+
+The global route stage on cores 0 to 7 ended with ``5_1_grt.odb`` (12672.65 s, peak 10675740 kB). Its log's closing reports read
+worst setup slack -29.91 ps (TNS -1119.43 ps) and worst hold slack 2.94 ps at the end of the stage. The database is
+saved in ``runs/checkpoints/5_1_grt`` (12.4 MB; 210549 instances, 204162 nets, 2838801 guides on 203983 nets); a checkpoint of the database that ``make resume`` rebuilt did not give the same DEF and guide files. These lines were
+written by a script from the stage's log and the saved stage's manifest when the stage ended, near the end
+of the session, and were not read again before they landed.

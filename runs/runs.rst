@@ -419,7 +419,7 @@ Runs
      - placed and stitched databases byte-identical to the first rebuild's
      - layout_run14.rst
    * - Run 14, third rebuild from synthesis on a new, slower machine (commit a4c251f's flow, same netlist); tree database saved in ``runs/checkpoints/4_2_cts``
-     - global routing, stage running at landing (hold repair); tree stage 6,740 s
+     - global routing (``5_1_grt.odb``, 12672.65 s, peak 10675740 kB, saved in ``runs/checkpoints/5_1_grt``; at its end setup -29.91, TNS -1119.43, hold 2.94); tree stage 6,740 s
      - -20.44 after the setup repair, as the earlier rebuilds; from the rebuilt saved tree database: -17.19
      - -1,152.52 after the tree's repair
      - +1.70 after the tree's repair (4,637 hold buffers)

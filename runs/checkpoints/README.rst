@@ -22,3 +22,6 @@ saved stage gives a result of its own, and a clean build does not repeat it.
    * - ``4_2_cts``
      - run 14, third rebuild (``runs/layout_run14.rst``): the tree stage's database
      - sha256 a3e08a2d
+   * - ``5_1_grt``
+     - run 14, third rebuild: the global route stage's database
+     - sha256 2d52829a

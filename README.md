@@ -22,7 +22,7 @@ per network port.
   that goes on from a rebuilt database gives a result of its own: the global routes from the rebuilt tree
   database differed from those of the tree stage's own database, so a clean build will not repeat such a
   layout. Run 14's tree
-  database is saved there (`4_2_cts`).
+  database and its global routes are saved there (`4_2_cts`, `5_1_grt`).
 - The last finished layout is run 10b (`runs/layout_run10.rst`), of commit 1cc5052, whose RTL (commit b2776e1)
   is from before the rate mend. Its sign-off missed hold at FF by 1.76 ps at one scan input, and its LVS failed
   on one short. The table's figures that name run 10b or an earlier run are of that RTL, not of this one.
