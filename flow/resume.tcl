@@ -47,6 +47,22 @@ foreach line [lreverse $lines] {
   incr guides
   dict set guided_nets $name 1
 }
+# The supply connection rules live in the database, not in the DEF, and the stages after the grid run
+# global_connect on the fill and buffers that they add, so the rules of flow/pdn.tcl are set again here.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+if {[llength [$block getGlobalConnects]] != 2} {
+  error "the supply connection rules were not set"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
 puts "resumed $stage: [llength [$block getInsts]] instances, [llength [$block getNets]] nets,\
   $guides guides on [dict size $guided_nets] nets"
 write_db $::env(FLOW_BUILD)/$stage.odb

@@ -331,3 +331,13 @@ worst setup slack -29.91 ps (TNS -1119.43 ps) and worst hold slack 2.94 ps at th
 saved in ``runs/checkpoints/5_1_grt`` (12.4 MB; 210549 instances, 204162 nets, 2838801 guides on 203983 nets); a checkpoint of the database that ``make resume`` rebuilt did not give the same DEF and guide files. These lines were
 written by a script from the stage's log and the saved stage's manifest when the stage ended, near the end
 of the session, and were not read again before they landed.
+
+That round trip was not byte-identical, as the line above says. The DEF differs only in the entries for
+``VDD`` and ``VSS`` among the ordinary nets, which the DEF reader folds into the special nets of the same
+names. The guide file holds the same 2,838,801 guides in another net order. Reading the rebuilt database showed
+that it lacked the two supply connection rules of ``flow/pdn.tcl``. The DEF does not carry them, and the
+detailed route stage runs ``global_connect`` on the fill cells that it places, so those cells' supply pins
+would have stayed open, and the stage's supply check would have failed after the route. ``flow/resume.tcl``
+now sets the two rules again, connects, and stops if the rules are missing or a supply pin is open. With the
+rules left out, it stopped as it should. The rebuilt tree database has both rules and no open supply pin.
+

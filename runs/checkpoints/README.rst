@@ -11,7 +11,8 @@ the platform and writes ``build/rge/STAGE.odb``.
 The rebuilt database has the same DEF and guides as the saved one, byte for byte, but it is not the same input
 to the tools: run 14's global route stage took other routes from the rebuilt tree database than from the tree
 stage's own (``runs/layout_run14.rst``, section Third rebuild and saved stages). A stage that goes on from a
-saved stage gives a result of its own, and a clean build does not repeat it.
+saved stage gives a result of its own, and a clean build does not repeat it. The supply connection rules,
+which the DEF does not carry, are set again by ``flow/resume.tcl`` from those of ``flow/pdn.tcl``.
 
 .. list-table::
    :header-rows: 1
