@@ -326,11 +326,12 @@ from a saved database therefore gives a result of its own, not the one that the 
 given; whether ``make resume`` itself gives the same database each time was not checked beyond the one round
 trip above. The record of each later stage says which database it started from.
 
-The global route stage on cores 0 to 7 ended with ``5_1_grt.odb`` (12672.65 s, peak 10675740 kB). Its log's closing reports read
-worst setup slack -29.91 ps (TNS -1119.43 ps) and worst hold slack 2.94 ps at the end of the stage. The database is
-saved in ``runs/checkpoints/5_1_grt`` (12.4 MB; 210549 instances, 204162 nets, 2838801 guides on 203983 nets); a checkpoint of the database that ``make resume`` rebuilt did not give the same DEF and guide files. These lines were
-written by a script from the stage's log and the saved stage's manifest when the stage ended, near the end
-of the session, and were not read again before they landed.
+The global route stage on cores 0 to 7 ended with ``5_1_grt.odb`` (12,673 s, peak 10.7 GB). Its log's closing reports read
+worst setup slack -29.91 ps (TNS -1,119.43 ps) and worst hold slack +2.94 ps at the end of the stage. The database is
+saved in ``runs/checkpoints/5_1_grt`` (12.4 MB; 210,549 instances, 204,162 nets, 2,838,801 guides on 203,983 nets); a checkpoint of the database that ``make resume`` rebuilt did not give the same DEF and guide files. These lines were
+written by a script from the stage's log and the saved stage's manifest when the stage ended; the figures
+agree with the log, and they are the second rebuild's figures to the hundredth of a picosecond (2,904 hold
+buffers, 9 extra rounds, 2,886,258 um).
 
 That round trip was not byte-identical, as the line above says. The DEF differs only in the entries for
 ``VDD`` and ``VSS`` among the ordinary nets, which the DEF reader folds into the special nets of the same

@@ -419,10 +419,10 @@ Runs
      - placed and stitched databases byte-identical to the first rebuild's
      - layout_run14.rst
    * - Run 14, third rebuild from synthesis on a new, slower machine (commit a4c251f's flow, same netlist); tree database saved in ``runs/checkpoints/4_2_cts``
-     - global routing (``5_1_grt.odb``, 12672.65 s, peak 10675740 kB, saved in ``runs/checkpoints/5_1_grt``; at its end setup -29.91, TNS -1119.43, hold 2.94); tree stage 6,740 s
-     - -20.44 after the setup repair, as the earlier rebuilds; from the rebuilt saved tree database: -17.19
-     - -1,152.52 after the tree's repair
-     - +1.70 after the tree's repair (4,637 hold buffers)
+     - global routing (``5_1_grt.odb``, 12,673 s, peak 10.7 GB), saved in ``runs/checkpoints/5_1_grt``; tree stage 6,740 s; detailed routing not started
+     - -20.44 after the setup repair; **-29.91** on the global routes after the hold repair, as the earlier rebuilds; from the rebuilt saved tree database: -17.19 after the setup repair
+     - -1,119.43 on the global routes
+     - +2.94 on the global routes (2,904 hold buffers)
      - 0 after 9 extra rounds, 2,886,258 um; from the rebuilt saved tree database: 0 after 10, 2,887,102 um
      - not run
      - placed, stitched and tree databases byte-identical to the second rebuild's
